@@ -73,6 +73,12 @@ synth -top $top -flatten -noabc -arith_tree \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
+# Each flip-flop takes the name of the register bit it drives, so that the
+# netlist's registers pair with the RTL's by name in the equivalence proofs.
+# A register bit is a net of its own only once the buses are split.
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
 # map
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
@@ -101,10 +107,14 @@ opt_clean -purge
 
 check -assert -mapped
 
-# register names
+# register names: a flip-flop that drives no whole register bit keeps the
+# path of its instance and a number
 yosys cd $top
 set number 0
 foreach cell [selected t:DFF*] {
+    if {![string match {$*} $cell]} {
+        continue
+    }
     set name "_[incr number]_"
     if {[rtlil::has_attr $top $cell scopename]} {
         set name "[string map {" " .} [rtlil::get_attr -string $top $cell scopename]].$name"
