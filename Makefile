@@ -14,7 +14,7 @@ OPENROAD_PYTHON := $(PIN_CPUS) openroad -no_splash -threads $(NUM_THREADS) -pyth
 STAGES := floorplan scan_swap global_place scan_stitch detail_place
 TIMED_STAGES := global_place scan_stitch detail_place
 CLOCKED_STAGES := cts global_route
-ROUTE_STAGES := cts global_route detail_route route_repair
+ROUTE_STAGES := cts global_route detail_route route_repair vt_recover
 PICTURED_STAGES := floorplan global_place detail_place
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc constraints/*.tcl constraints/*/*.tcl))
 FLOW_COMMON := flow/common.tcl $(PLATFORM_DIR)/setRC.tcl
@@ -30,7 +30,8 @@ cts_inputs := $(BUILD)/detail_place.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corne
 global_route_inputs := $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/global_route.tcl
 detail_route_inputs := $(BUILD)/global_route.odb $(FLOW_COMMON) flow/detail_route.tcl
 route_repair_inputs := $(BUILD)/detail_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/route_repair.tcl
-finish_inputs := $(BUILD)/route_repair.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/finish.tcl
+vt_recover_inputs := $(BUILD)/route_repair.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/vt_recover.tcl
+finish_inputs := $(BUILD)/vt_recover.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/finish.tcl
 
 # settings each stage reads
 library_settings := PLATFORM_DIR LIB_CORNER LIB_FLAVORS MACRO_MASTERS DONT_USE SDC_FUNC SDC_SHIFT
@@ -44,13 +45,14 @@ cts_settings := $(library_settings) TIMING_CORNERS DPL_PAD_SITES FP_MACRO_HALO R
 global_route_settings := $(cts_settings) REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTING_SIGNAL_LAYERS ROUTING_CLOCK_LAYERS $(sort $(filter GRT_%,$(.VARIABLES)))
 detail_route_settings := $(library_settings) ROUTING_SIGNAL_LAYERS ROUTING_CLOCK_LAYERS $(sort $(filter DRT_%,$(.VARIABLES)))
 route_repair_settings := $(cts_settings) ROUTING_SIGNAL_LAYERS ROUTING_CLOCK_LAYERS GRT_ADJUSTMENTS DRT_END_ITERATION $(sort $(filter ECO_%,$(.VARIABLES)))
+vt_recover_settings := $(library_settings) ECO_CORNERS $(sort $(filter VT_%,$(.VARIABLES)))
 finish_settings := $(library_settings) FILL_CELLS
 
 .PHONY: synth $(STAGES) $(ROUTE_STAGES) place route final ci-place check-floorplan clean-place FORCE
 
 synth: build/synth/npd.v
 place: detail_place
-route: route_repair
+route: vt_recover
 $(foreach stage,$(STAGES) $(ROUTE_STAGES),$(eval $(stage): $(BUILD)/$(stage).odb))
 
 # A stamp is rewritten only when the fingerprint of its stage's inputs and
@@ -76,7 +78,8 @@ $(BUILD)/stamps/cts.sha: $(BUILD)/detail_place.odb
 $(BUILD)/stamps/global_route.sha: $(BUILD)/cts.odb
 $(BUILD)/stamps/detail_route.sha: $(BUILD)/global_route.odb
 $(BUILD)/stamps/route_repair.sha: $(BUILD)/detail_route.odb
-$(BUILD)/stamps/finish.sha: $(BUILD)/route_repair.odb
+$(BUILD)/stamps/vt_recover.sha: $(BUILD)/route_repair.odb
+$(BUILD)/stamps/finish.sha: $(BUILD)/vt_recover.odb
 
 $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -177,8 +180,10 @@ signoff:
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
+# RECORD=1 writes the run's figures to runs/signoff.csv, which later runs
+# are held to.
 signoff-run:
-	$(PIN_CPUS) signoff run signoff/npd.toml --out $(BUILD)/signoff/npd -j $(SIGNOFF_JOBS)
+	$(PIN_CPUS) signoff run signoff/npd.toml --out $(BUILD)/signoff/npd -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
 
 own-checks: $(OWN_CHECKS)
 

@@ -626,9 +626,16 @@ In mode shift the clock period is 5 ns and all ports have 2.0 ns outside.
    * - Vt mix
      - SLVT at most 28% of cells, RVT at least 35%
 
-A recovery stage on the routed database swaps cells with slack to RVT, and
-SLVT cells back to LVT, until the mix is met, and timing is then checked again.
-Vt shares and WNS are recorded before and after recovery.
+Timing is closed in LVT, and a recovery stage on the routed database then
+moves logic cells to RVT. Cells go in steps of falling slack, from paths with
+more than 400 ps down to paths with more than 100 ps. After each step, the
+cells of that step on any path left under 30 ps of setup slack at SS go back to
+LVT and stay there. A driver in RVT whose loads see more than 290 ps of slew
+(the library limit is 320 ps) goes back as well. Flip-flops, clock gates and
+the cells of the clock tree keep their flavor, so that the clock pins' loads
+and the hold windows met by the repair do not move. The three flavors share
+footprint and pins, so the routing is kept and only the GDS changes. Vt shares,
+setup and hold WNS are recorded before and after recovery.
 
 Floorplan
 ---------

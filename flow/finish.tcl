@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage route_repair
+load_stage vt_recover
 set ::clock_tree_built 1
 read_mode_constraints func
 
