@@ -484,16 +484,30 @@ Clocking
 --------
 
 ``clk_core`` is the only clock, in both modes. It enters on the west edge at
-the southmost pin slot, next to the ingress. A trunk on M6 and M7 with a
-non-default rule of double width and spacing runs from the pin to the centroid
-of the sinks, which lies in the array, and a balanced tree drives the sinks
-from there.
+the southmost pin slot, next to the ingress. The tree is built by the flow's
+own script rather than by the tree builder, which delayed every branch to match
+the deepest one behind the array's clock gate and reached 435 ps of insertion
+delay. Its structure is as follows.
+
+- A trunk of SLVT repeaters (BUFx16f, one at the pin and then about every
+  90 um) runs east along the south edge and north to a hub beside the array's
+  clock gate. The trunk nets take a non-default rule of double spacing.
+- The hub drives the array's clock gate and four zone buffers, which feed the
+  other clock gates and the free-running registers.
+- Each clock gate, and the group of free-running registers, gets its own
+  subtree. Its sinks are cut into leaf clusters of at most 40 registers within
+  20 um, and above the leaves every branch has the same number of levels with
+  a fanout of at most 4 (SLVT BUFx16f branches, SLVT BUFx12f leaves). Each gate
+  is placed beside the root of its subtree.
+- After legalization the arrivals are estimated, and every leaf subtree that is
+  early by 22 ps or more gets LVT delay buffers in front of it, without passing
+  the latest sink.
 
 The clock pins of the eight macros are disconnected before the tree is built
-and joined afterwards to leaf nets of the register tree near each macro. A
-macro is then clocked with the registers that launch its inputs and capture its
-outputs, instead of on a separate macro tree, which keeps hold repair at the
-macro inputs small.
+and joined afterwards, each through a buffer of its own, to the nearest net of
+the free-running registers' subtree that drives leaf buffers. A macro is then
+clocked at the depth of the registers around it, instead of on a separate
+macro tree, which keeps hold repair at the macro inputs small.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +530,8 @@ macro inputs small.
      - typical corner
 
 An estimate of 310 to 350 ps of insertion delay in LVT leaves no margin, so
-SLVT cells are allowed on the trunk. Clock cells are left out of Vt recovery.
+SLVT cells are used on the trunk, the branches and the leaves. Clock cells are
+left out of Vt recovery.
 
 Clock gates are ICGs behind ``npd_clock_gate``, one for each register group
 with a common enable.

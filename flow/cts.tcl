@@ -7,32 +7,231 @@ set_clocked_parasitics
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
-# The tree builder puts the SRAMs on a macro tree of their own, clocked
-# about 150 ps ahead of the registers around them. Their clock pins are
-# taken off the net here and hung on the register tree afterwards.
+# The SRAMs are taken off the clock while the tree is built and hung on it
+# afterwards, each behind a buffer of its own. Clock cells are kept out of
+# the macros and their halos, since legalization otherwise pushes a gate
+# and its first buffer to opposite sides of a macro.
 set macro_clocks {}
+set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
     dict set macro_clocks [$inst getName] [[$pin getNet] getName]
     $pin disconnect
+    set box [$inst getBBox]
+    set margin [dbu [expr {$::env(FP_MACRO_HALO) + 1}]]
+    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
 
-clock_tree_synthesis \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -balance_levels \
-  -repair_clock_nets \
-  -apply_ndr none \
-  -dont_use_dummy_load
+proc legal_point {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      set moves [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
+        [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
 
-# Walk the tree from its root net down through buffers and inverters. The
-# nets of the first levels are the trunk, and those that reach registers
-# are leaves.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A point is an input pin with its location. Driving a list of points
+# places one buffer at their centroid and returns its input as a point.
+set buffer_index 0
+proc drive_points {points master} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  lassign [legal_point [expr {round(double($x) / [llength $points])}] [expr {round(double($y) / [llength $points])}]] x y
+
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $::block $master clkbuf_tree_$::buffer_index]
+  set net [odb::dbNet_create $::block clknet_tree_$::buffer_index]
+  incr ::buffer_index
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  foreach point $points {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [list [$inst findITerm A] $x $y]
+}
+
+proc spans {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Halve a set of points across its longer side. The first half gets the
+# given share of them.
+proc bisect {points share} {
+  lassign [spans $points] width height
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set cut [expr {max(1, min([llength $points] - 1, round($share * [llength $points])))}]
+  return [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]]
+}
+
+proc split_points {points count} {
+  if {$count <= 1 || [llength $points] <= 1} {
+    return [list $points]
+  }
+  set first [expr {$count / 2}]
+  lassign [bisect $points [expr {double($first) / $count}]] low high
+  return [concat [split_points $low $first] [split_points $high [expr {$count - $first}]]]
+}
+
+# Leaf clusters are halved until they hold at most the cluster size and
+# span at most the cluster diameter.
+proc cluster_points {points} {
+  lassign [spans $points] width height
+  if {[llength $points] <= $::env(CTS_CLUSTER_SIZE) && max($width, $height) <= [dbu $::env(CTS_CLUSTER_DIAMETER)]} {
+    return [list $points]
+  }
+  lassign [bisect $points 0.5] low high
+  return [concat [cluster_points $low] [cluster_points $high]]
+}
+
+# Above the leaves every branch has the same number of levels. Each level
+# cuts its points into parts and drives the roots of their subtrees from
+# one buffer at their centroid.
+proc build_levels {points levels} {
+  if {$levels == 0} {
+    return [lindex $points 0]
+  }
+  if {$levels == 1} {
+    return [drive_points $points $::env(CTS_BRANCH_BUFFER)]
+  }
+  set count [expr {max(1, int(ceil(pow([llength $points], 1.0 / $levels))))}]
+  set roots {}
+  foreach part [split_points $points $count] {
+    lappend roots [build_levels $part [expr {$levels - 1}]]
+  }
+  return [drive_points $roots $::env(CTS_BRANCH_BUFFER)]
+}
+
+proc build_subtree {points} {
+  set leaves {}
+  foreach cluster [cluster_points $points] {
+    lappend leaves [drive_points $cluster $::env(CTS_LEAF_BUFFER)]
+  }
+  set levels 0
+  while {pow($::env(CTS_FANOUT), $levels) < [llength $leaves]} {
+    incr levels
+  }
+  return [list [build_levels $leaves $levels] [expr {$levels + 1}]]
+}
+
+# sinks of each clock gate, and the free registers
+set clock_net [[$block findBTerm clk_core] getNet]
+$clock_net setSigType CLOCK
+set groups {}
+set free_points {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    set points {}
+    foreach sink [$gated_net getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend points [list $sink {*}[center [$sink getInst]]]
+      }
+    }
+    dict set groups [$inst getName] $points
+  } else {
+    lappend free_points [list $iterm {*}[center $inst]]
+  }
+}
+dict set groups free $free_points
+
+# subtrees, each gate placed beside the root of its own
+set tops {}
+set roots {}
+set group_lines {}
+dict for {name points} $groups {
+  lassign [build_subtree $points] root levels
+  lassign $root input x y
+  dict set roots $name [$input getInst]
+  if {$name eq "free"} {
+    dict set tops $name $root
+  } else {
+    set gate [$block findInst $name]
+    $input disconnect
+    $input connect [[$gate findITerm GCLK] getNet]
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] - 200}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    dict set tops $name [list [$gate findITerm CLK] $x $y]
+  }
+  lappend group_lines [format "%-44s %5d sinks %d levels" $name [llength $points] $levels]
+}
+
+# The largest group hangs on the hub itself, the others on zone buffers
+# around it.
+set largest ""
+dict for {name points} $groups {
+  if {$largest eq "" || [llength $points] > [llength [dict get $groups $largest]]} {
+    set largest $name
+  }
+}
+set others {}
+dict for {name top} $tops {
+  if {$name ne $largest} {
+    lappend others $top
+  }
+}
+set hub_points [list [dict get $tops $largest]]
+foreach part [split_points $others $::env(CTS_ZONES)] {
+  lappend hub_points [drive_points $part $::env(CTS_BRANCH_BUFFER)]
+}
+lassign [dict get $tops $largest] input hub_x hub_y
+set hub_input [lindex [drive_points $hub_points $::env(CTS_TRUNK_BUFFER)] 0]
+set hub [$hub_input getInst]
+$hub setLocation [expr {$hub_x + 200}] [expr {$hub_y - [[$hub getMaster] getHeight] / 2}]
+
+# The trunk runs east along the south edge from the port and then north to
+# the hub, with a repeater at the port and one every segment length.
+set port_box [[$block findBTerm clk_core] getBBox]
+set core [$block getCoreArea]
+set start_x [expr {[$core xMin] + [dbu 2]}]
+set start_y [expr {max([$core yMin] + [dbu 1], ([$port_box yMin] + [$port_box yMax]) / 2)}]
+set run_x [expr {$hub_x - $start_x}]
+set run_y [expr {$hub_y - $start_y}]
+set length [expr {abs($run_x) + abs($run_y)}]
+set segments [expr {max(1, int(ceil(double($length) / [dbu $::env(CTS_TRUNK_SEGMENT)])))}]
+set trunk_nets [list $clock_net [[$hub findITerm Y] getNet]]
+set next_input $hub_input
+for {set index [expr {$segments - 1}]} {$index >= 0} {incr index -1} {
+  set distance [expr {double($index) * $length / $segments}]
+  if {$distance <= abs($run_x)} {
+    set x [expr {round($start_x + ($run_x < 0 ? -$distance : $distance))}]
+    set y $start_y
+  } else {
+    set x $hub_x
+    set y [expr {round($start_y + ($run_y < 0 ? -1 : 1) * ($distance - abs($run_x)))}]
+  }
+  set next_input [lindex [drive_points [list [list $next_input $x $y]] $::env(CTS_TRUNK_BUFFER)] 0]
+  set inst [$next_input getInst]
+  $inst setLocation $x $y
+  lappend trunk_nets [[$inst findITerm Y] getNet]
+}
+$next_input connect $clock_net
+
+# Walk the tree from its root net down through buffers and inverters.
 proc clock_levels {root_net} {
   set levels [list [list $root_net]]
   while {1} {
@@ -69,16 +268,20 @@ proc drives_registers {net} {
   return 0
 }
 
-proc pin_center {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc drives_leaves {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
+        && [drives_registers [[[$iterm getInst] findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
-# Each macro gets a clock buffer of its own at its clock pin, driven from
-# the nearest leaf net of the tree that its net had before. Hung on a leaf
-# net directly, the pin's 25 fF and the wire to it made the registers of
-# that leaf the latest sinks of the tree.
-set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+# Each macro gets a buffer of its own at its clock pin, driven from the
+# nearest net of the free registers' tree that feeds leaf buffers, so that
+# the macro and those registers sit at the same depth.
+set buffer_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
 set macro_lines {}
 set index 0
 dict for {name net_name} $macro_clocks {
@@ -91,10 +294,10 @@ dict for {name net_name} $macro_clocks {
   set best_distance Inf
   foreach level [clock_levels [$block findNet $net_name]] {
     foreach net $level {
-      if {![drives_registers $net]} {
+      if {![drives_leaves $net]} {
         continue
       }
-      lassign [pin_center [$net getFirstOutput]] x y
+      lassign [center [[$net getFirstOutput] getInst]] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
         set best $net
@@ -103,7 +306,7 @@ dict for {name net_name} $macro_clocks {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 40 "no leaf of $net_name found for $name"
+    utl::error FLW 40 "no branch of $net_name found for $name"
   }
 
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
@@ -123,8 +326,91 @@ dict for {name net_name} $macro_clocks {
 set_placement_padding -global -left $::env(DPL_PAD_SITES) -right $::env(DPL_PAD_SITES)
 detailed_placement
 
-# Port budgets count from the mean clock arrival from here on.
+# A small group is balanced as a whole. A large one is taken apart into
+# the subtrees below its root, down to subtrees of the balance size or to
+# leaves.
+proc subtree_sinks {inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks {*}[subtree_sinks [$iterm getInst]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc add_units {inst} {
+  set sinks [subtree_sinks $inst]
+  if {[llength $sinks] <= $::env(CTS_BALANCE_SIZE) || [drives_registers [[$inst findITerm Y] getNet]]} {
+    dict set ::units [$inst getName] [list [list [$inst findITerm A] {*}[center $inst]] $sinks]
+    return
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      add_units [$iterm getInst]
+    }
+  }
+}
+
+set units {}
+dict for {name points} $groups {
+  if {[llength $points] <= $::env(CTS_BALANCE_SIZE)} {
+    dict set units $name [list [dict get $tops $name] [lmap point $points {lindex $point 0}]]
+  } else {
+    add_units [dict get $roots $name]
+  }
+}
+
+# Every unit whose latest sink is early by a delay step or more gets delay
+# buffers in front of it. The step is taken on the long side of the
+# buffer's delay, so that no unit passes the latest one.
 set ::clock_tree_built 1
+read_mode_constraints func
+set_clocked_parasitics
+set target ""
+set delay_buffers 0
+set balance_lines {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set latest {}
+  dict for {name unit} $units {
+    set arrivals [lmap iterm [lindex $unit 1] {
+      get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+    }]
+    dict set latest $name [tcl::mathfunc::max {*}$arrivals]
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+  }
+  set added 0
+  dict for {name arrival} $latest {
+    set count [expr {int(floor(($target - $arrival) / $::env(CTS_DELAY_STEP)))}]
+    for {set step 0} {$step < $count} {incr step} {
+      lassign [dict get $units $name] top sinks
+      set driver_net [[lindex $top 0] getNet]
+      set top [drive_points [list $top] $::env(CTS_DELAY_BUFFER)]
+      [lindex $top 0] connect $driver_net
+      dict set units $name [list $top $sinks]
+      incr added
+    }
+  }
+  lappend balance_lines [format "balance pass %d: %d units, latest sink %.1f ps, %d delay buffers" \
+    $pass [dict size $units] $target $added]
+  incr delay_buffers $added
+  if {$added == 0} {
+    break
+  }
+}
+lappend balance_lines [format "%-28s %d" "clock tree buffers" $buffer_index]
+
+detailed_placement
+
+# Port budgets count from the mean clock arrival from here on.
 read_mode_constraints func
 set_clocked_parasitics
 estimate_parasitics -placement
@@ -142,11 +428,11 @@ if {$violations > 0} {
   utl::error FLW 41 "$violations placement violations, see reports/cts_violations.txt"
 }
 
-# The trunk runs from the port to the centroid of the sinks at double
-# spacing. It keeps the default width, because the kit's width tables have
-# no double width (M5 takes 0.024 or 0.12 um), and a double-width trunk
-# broke the RECTONLY rule at its vias in detailed routing. The rule is set
-# after the repair, which can stop on nets that carry one (ODB-0445).
+# The trunk runs from the port to the hub at double spacing. It keeps the
+# default width, because the kit's width tables have no double width (M5
+# takes 0.024 or 0.12 um), and a double-width trunk broke the RECTONLY rule
+# at its vias in detailed routing. The rule is set after the repair, which
+# can stop on nets that carry one (ODB-0445).
 set tech [ord::get_db_tech]
 set spacings {}
 lassign [split $::env(ROUTING_CLOCK_LAYERS) -] lowest highest
@@ -156,11 +442,9 @@ for {set level [[$tech findLayer $lowest] getRoutingLevel]} {$level <= [[$tech f
 }
 create_ndr -name clock_trunk -spacing $spacings
 set trunk_lines {}
-foreach level [lrange [clock_levels [[$block findBTerm clk_core] getNet]] 0 [expr {$::env(CTS_TRUNK_LEVELS) - 1}]] {
-  foreach net $level {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    lappend trunk_lines "trunk net [$net getName]"
-  }
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  lappend trunk_lines "trunk net [$net getName]"
 }
 
 read_mode_constraints func
@@ -170,5 +454,5 @@ global_connect
 
 tee -variable latency -quiet {report_clock_latency}
 tee -variable skew -quiet {report_clock_skew}
-write_summary cts [concat $macro_lines $trunk_lines [list "" $latency $skew]]
+write_summary cts [concat $group_lines $balance_lines $macro_lines $trunk_lines [list "" $latency $skew]]
 write_stage cts

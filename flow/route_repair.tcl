@@ -65,8 +65,13 @@ set pins_before [net_pins]
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 
 # Leaves whose clock pins are slower than the limit at the worst corner
-# get a stronger driver, a step a pass.
-set stronger {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# get a stronger driver of the same flavor, a step a pass.
+set stronger {}
+foreach flavor $::env(LIB_FLAVORS) {
+  foreach {weaker next} {BUFx12f BUFx16f BUFx16f BUFx24} {
+    dict set stronger ${weaker}_ASAP7_75t_$flavor ${next}_ASAP7_75t_$flavor
+  }
+}
 set upsized {}
 for {set pass 0} {$pass < 2} {incr pass} {
   set drivers {}
@@ -89,14 +94,13 @@ lappend lines [format "%-28s %d" "clock buffers upsized" [dict size $upsized]]
 # A leaf that is still too slow with the strongest buffer is slowed by its
 # wire, so it is split in two at the median of its sinks along their wider
 # spread, and the second half gets a buffer of its own on the same input.
-set strongest [lindex $stronger end]
 set leaves {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
     continue
   }
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  if {[get_property $driver ref_name] eq $strongest} {
+  if {[string match BUFx24_ASAP7_75t_* [get_property $driver ref_name]]} {
     dict set leaves [get_full_name $driver] [sta::sta_to_db_inst $driver]
   }
 }
