@@ -74,7 +74,9 @@ DRT_END_ITERATION = 64
 ECO_CORNERS = SS TT FF
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 20
-ECO_CLOCK_SLEW = 60
+# The leaves are repaired before the reroute, which moves clock-pin slew by
+# several ps, and sign-off's extraction reads about 10% above the flow's.
+ECO_CLOCK_SLEW = 52
 
 # Vt recovery on the routed database
 VT_SETUP_MARGIN = 30

@@ -8,11 +8,11 @@ read_mode_constraints func
 set block [ord::get_db_block]
 
 # The three flavors of a cell share its footprint and pins, so a swap
-# needs no placement or routing, and the wires are extracted once.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/vt_recover.spef
+# needs no placement or routing, and the wires that route_repair extracted
+# still hold. Extracting in this session would drop the router's patches
+# from the database that it writes.
 foreach corner [split $::env(TIMING_CORNERS)] {
-  read_spef -corner $corner $build/vt_recover.spef
+  read_spef -corner $corner $build/route_repair_after.spef
 }
 set setup_corner $::env(LIB_CORNER)
 
