@@ -36,9 +36,10 @@ proc snap {value step {mode round}} {
   return [expr {[tcl::mathfunc::$mode [expr {$value / $step}]] * $step}]
 }
 
-set core_area [expr {($cell_area + $macro_area) / $::env(FP_UTILIZATION)}]
-set core_height [snap [expr {sqrt($core_area / $::env(FP_ASPECT_RATIO))}] [expr {2 * $row_height}]]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+# The outline was fixed at RTL freeze from the starting utilization and
+# the aspect ratio, and no longer follows the synthesized area.
+set core_height [snap $::env(FP_CORE_HEIGHT) [expr {2 * $row_height}]]
+set core_width [snap $::env(FP_CORE_WIDTH) $site_width]
 set margin $::env(FP_CORE_MARGIN)
 set core_x $margin
 set core_y $margin
