@@ -88,3 +88,33 @@ reached (taps included after the floorplan).
      - 0
      - 8,654.6
      - third_full_run
+   * - fourth full run, trial with the tree builder's clock tree
+     - ``14c7e06`` with a draft of the recovery stage
+     - GDS, whole sign-off
+     - +32.9 ps
+     - 0
+     - +3.0 ps
+     - 0
+     - 14 patches missing from the GDS
+     - not recorded
+     - fourth_full_run
+   * - clean run with the outline from the synthesized area
+     - ``5d261af``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +30.6 ps
+     - 0
+     - +1.9 ps
+     - 0
+     - 0
+     - 8,488.7
+     - fourth_full_run
+   * - fourth full run
+     - ``6bd4ff4``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +30.2 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 8,457.0
+     - fourth_full_run

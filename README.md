@@ -8,58 +8,67 @@ centered two rounds back on an 8 x 31 multiply-accumulate array fed by four
 residual syndromes (64-bit stream) and the corrections (32-bit stream). It is
 implemented flat on ASAP7 at 1.0 GHz in the slow corner.
 
-<img src="runs/routed_first_full_run.png" width="420" alt="routed layout">
+<img src="runs/routed_fourth_full_run.png" width="420" alt="routed layout">
 
-Routed layout of the first full run (routing layers M2 to M7): activation
+Routed layout of the fourth full run (routing layers M2 to M7): activation
 SRAMs in the west band, weight SRAM columns either side of the array.
 
 ## Targets and results
 
-Figures from placement come from commit `6095ba9`; routed figures come from
-the third full run (runs/third_full_run.rst), built by `make final` with the
-scripts of commit `f8a4caa` and the route-repair script of the commit after
-it. The first and second full runs are recorded under runs/.
+All figures below come from the fourth full run (runs/fourth_full_run.rst):
+one `make signoff NUM_THREADS=8 RECORD=1` on a clean checkout of commit
+`6bd4ff4`, which rebuilt every stage from the RTL and ran the whole sign-off and
+the own checks. Its verdict is SIGNOFF PASS. Earlier runs are listed in
+runs/index.rst.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
 | Round time, sustained workload | at most 780 cycles | 751 cycles | bench run `test=workload` |
-| Synthesized cells | about 49,000 (estimate) | 54,501 at 31 lanes | runs/lane_count.rst |
-| Placed setup WNS at SS | -50 ps or better | +105.6 ps func, +2,587.4 ps shift | runs/trial_placement.rst |
-| Setup at SS and FF, extracted | met | met: +19.8 ps worst | third full run |
-| Hold at SS, TT and FF, extracted | met | met: +3.7 ps worst | third full run |
-| Clock insertion at SS | at most 350 ps | 435.4 ps (missed) | third full run, checks/clock_tree.tcl |
-| Clock skew | at most 80 ps | 109.3 ps at SS, 80.6 ps at FF (missed) | third full run, checks/clock_tree.tcl |
-| Clock-pin slew at TT | at most 60 ps | 54.8 ps | third full run |
-| Static IR drop | 3% per rail | 1.00% | third full run |
-| DRC, LVS | clean | clean (the ASAP7 LEF has no antenna rules) | third full run |
-| Vt mix | SLVT at most 28%, RVT at least 35% | 100% LVT (missed) | first full run, checks/vt_share.py |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | first full run |
-| Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | first full run |
+| Synthesized cells | about 49,000 (estimate) | 53,880 at 31 lanes | sign-off `size` |
+| Setup at SS, TT and FF, both modes | met | +30.2 ps worst (func, SS) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | +10.9 ps worst (FF) | sign-off `slack` |
+| Clock insertion at SS | at most 350 ps | 291.8 ps | checks/clock_tree.tcl |
+| Clock skew at SS | at most 80 ps | 42.8 ps | checks/clock_tree.tcl |
+| Clock-pin slew at TT | at most 60 ps | 37.6 ps | sign-off `clocks` |
+| Port registers from the mean clock arrival | at most 50 ps | 20.2 ps | sign-off `clocks` |
+| Static IR drop | 3% per rail | 1.06% | sign-off `ir` |
+| DRC, LVS | clean | clean (the ASAP7 LEF has no antenna rules) | sign-off `drc`, `lvs` |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.0%, LVT 13.2%, RVT 85.7% | checks/vt_share.py |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | sign-off `coverage` |
+| Scan flush, 8 chains | every chain shifts | 7,394 flops, no mismatch | checks/scan_flush.py |
+| Four-state reset simulation | no control output unknown | passed | checks/reset_x_sim.py |
 
-The design is not signed off. The whole sign-off run of the third full run
-gave SIGNOFF FAIL; its misses (the RTL check's register pairing and the missing
-run record) and those of the own checks (clock insertion and skew, Vt mix)
-stand with their figures in signoff/pending.
+Before and after Vt recovery, the flow's own extraction gives setup WNS of
++36.6 ps and +30.2 ps at SS, and hold WNS of +6.7 ps and +10.9 ps (worst of SS,
+TT and FF), with SLVT at 1.0% in both.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `0b19eb4`. Later RTL changes need a reason from a
-report, a review or a failing test. The floorplan fixes the die at
-207.468 x 139.320 um (28,904.4 um2) around a core of 203.148 x 135.000 um.
+report, a review or a failing test; there have been none. The floorplan fixes
+the die at 207.468 x 139.320 um (28,904.4 um2) around a core of
+203.148 x 135.000 um, which flow/settings.mk now sets directly.
 
-## What is closed and what is open
+## What is open
 
-Closed: the specification (doc/spec.rst, doc/interface.rst), the review table
-(doc/design_review.rst), the full-size RTL, the reference model, the 12-run
-bench, coverage, mutants and gate simulation, constraints for modes func and
-shift, the flow from synthesis to GDS, setup and hold at every corner and
-mode, clock slew, IR drop, DRC and LVS, and the own checks (four-state reset simulation, scan flush, clock tree, Vt shares,
-floorplan).
+signoff/pending holds one row. The locked planned size (cells = 98000) is
+twice the specification's estimate of about 49,000 cells, so the size bar does
+not hold synthesis to the specification; this is a fault of the locked limit,
+not of the design.
 
-Open (signoff/pending): clock insertion and skew,
-the register pairing of the RTL check, the run record, and the Vt mix, for
-which no recovery stage exists yet. Two mutants survive (window load enable
-and phase-B capture select); no test at the ports was found that reaches them.
+Weaknesses that no check reports:
+
+- Two mutants survive (window load enable stuck at 1, and one bit of the
+  phase-B capture select). No test at the ports was found that reaches them,
+  and they are judged unreachable by reasoning only, without a proof.
+- The RTL check proves 22,941 of 23,546 compare points; 605 in the array's
+  multipliers rest on its random runs.
+- The hold margin at FF is 10.9 ps at sign-off.
+- The clean checkout had no lock folder beside it, so the run's lock check was
+  not applicable; `signoff lock` in the working tree reports LOCK PASS.
+- The reset sweep inside a flush is placed using an estimate of the pass
+  length.
 
 ## Building and testing
 
@@ -83,5 +92,6 @@ Other targets: `make synth`, `make place`, `make route`, `make final` (GDS),
 `make views` (hand-off views), `make bench` (the bench on Verilator at 31 and
 28 lanes), `make check-floorplan`, and `make signoff`, which rebuilds every
 stage and runs the whole `signoff run signoff/npd.toml` and the own checks
-(hours, outside CI). Every stage writes its database
+(about 1.6 hours on eight threads, outside CI; `RECORD=1` writes
+the run's figures to runs/signoff.csv). Every stage writes its database
 under `build/` and reruns only when the content of its inputs changes.
