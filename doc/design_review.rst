@@ -110,8 +110,8 @@ yet. Figures come from the runs recorded under runs/.
        about 600 ps of LVT logic. The array pipeline shares one clock gate.
        Clock cells stay out of recovery.
      - placed-timing runs at SS (WNS +105.6 ps after detailed placement),
-       and the Vt recovery run with RVT share and WNS before and after
-       (planned)
+       and the Vt recovery stage of the fourth full run (RVT 0% to 85.7%,
+       setup WNS +36.6 ps to +30.2 ps at SS)
    * - R9
      - At the widths first planned, the array column started at 53 to 65%
        utilization (73 to 91% beside the macros) while the bands sat near
