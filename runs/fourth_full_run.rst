@@ -139,6 +139,14 @@ shift  hold   the same paths as func                                   as func
 At TT the worst setup path is ``res_ready`` to ``res_data[4]`` (+201.5 ps) and
 the worst hold path is the one above (+18.4 ps).
 
+The clean checkout had no lock folder beside it, so that run listed the lock
+check as not applicable and wrote the record without comparing it. A second
+whole run on the same database, from the working tree at commit ``00cc18c``
+(which adds this record and runs/signoff.csv), compared both and gave SIGNOFF
+PASS with 29 checks passed, lock and record included. ``make views`` then
+wrote the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC)
+from the same database.
+
 Runs that led to it
 -------------------
 
@@ -165,9 +173,6 @@ Open
 - The locked planned size (cells = 98000) is twice the specification's
   estimate of about 49,000 cells, so the size bar does not hold synthesis to
   the specification. It stays in signoff/pending as lock-cells.
-- The lock was not compared in this run, because the clean checkout has no
-  lock folder beside it (sign-off lists lock as not applicable). ``signoff
-  lock`` in the working tree reports LOCK PASS.
 - The RTL check rests 605 of 23,546 compare points, in the array's
   multipliers, on its random runs instead of a proof.
 - Two mutants survive (``u_window.load_valid`` stuck at 1, and bit 0 of

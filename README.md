@@ -18,8 +18,10 @@ SRAMs in the west band, weight SRAM columns either side of the array.
 All figures below come from the fourth full run (runs/fourth_full_run.rst):
 one `make signoff NUM_THREADS=8 RECORD=1` on a clean checkout of commit
 `6bd4ff4`, which rebuilt every stage from the RTL and ran the whole sign-off and
-the own checks. Its verdict is SIGNOFF PASS. Earlier runs are listed in
-runs/index.rst.
+the own checks. Its verdict is SIGNOFF PASS. A second whole run on the same
+database from the working tree at commit `00cc18c`, with the locked limits and
+runs/signoff.csv beside it, also gave SIGNOFF PASS with the lock and record
+checks included. Earlier runs are listed in runs/index.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -65,8 +67,6 @@ Weaknesses that no check reports:
 - The RTL check proves 22,941 of 23,546 compare points; 605 in the array's
   multipliers rest on its random runs.
 - The hold margin at FF is 10.9 ps at sign-off.
-- The clean checkout had no lock folder beside it, so the run's lock check was
-  not applicable; `signoff lock` in the working tree reports LOCK PASS.
 - The reset sweep inside a flush is placed using an estimate of the pass
   length.
 
