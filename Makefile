@@ -213,7 +213,7 @@ clean-place:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .sdc,$(STAGES)) stamps logs reports scan_chains.txt)
 
 # verification
-.PHONY: test model-test cases-check bench function-signoff early ci ci-function ci-flow
+.PHONY: test model-test cases-check flush-sweep bench function-signoff early ci ci-function ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -221,13 +221,16 @@ model-test:
 cases-check:
 	$(PYTHON) tests/gen_cases.py --check
 
+flush-sweep:
+	$(PYTHON) tests/check_flush_sweep.py --build $(BUILD)/flush_sweep
+
 bench:
 	tests/run_bench.sh all
 
 function-signoff:
 	signoff run signoff/npd.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/function
 
-test: model-test cases-check function-signoff
+test: model-test cases-check flush-sweep function-signoff
 
 early: $(BUILD)/detail_place.odb
 	signoff run signoff/npd.toml --early $(BUILD)/detail_place.odb --out $(BUILD)/signoff/early

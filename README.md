@@ -67,8 +67,6 @@ Weaknesses that no check reports:
 - The RTL check proves 22,941 of 23,546 compare points; 605 in the array's
   multipliers rest on its random runs.
 - The hold margin at FF is 10.9 ps at sign-off.
-- The reset sweep inside a flush is placed using an estimate of the pass
-  length.
 
 ## Building and testing
 
@@ -82,6 +80,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, checks that the generated bench cases are current,
+checks that the resets of the reset_packet run land on every cycle within 3 of
+the stream clear after a flush (tests/check_flush_sweep.py, `make flush-sweep`,
+which finds the clear by a monitor 746 cycles after the record of the first
+flush pass on the frozen RTL),
 runs `signoff run signoff/npd.toml --only lock,design,bench,coverage,mutants`,
 and in parallel the flow from synthesis through detailed placement with its
 checks (constraints that match nothing, unconstrained endpoints, macro
