@@ -213,7 +213,7 @@ clean-place:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .sdc,$(STAGES)) stamps logs reports scan_chains.txt)
 
 # verification
-.PHONY: test model-test cases-check flush-sweep bench function-signoff early ci ci-function ci-flow
+.PHONY: test model-test cases-check flush-sweep formal bench function-signoff early ci ci-function ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -223,6 +223,12 @@ cases-check:
 
 flush-sweep:
 	$(PYTHON) tests/check_flush_sweep.py --build $(BUILD)/flush_sweep
+
+# capture order in the window, proved for the sequencer, and the array timing that the proof assumes
+formal:
+	@mkdir -p $(BUILD)/formal
+	sby -f -d $(BUILD)/formal/capture_order tests/formal/capture_order.sby > $(BUILD)/formal/capture_order.log 2>&1 || { tail -n 5 $(BUILD)/formal/capture_order.log; exit 1; }
+	NUM_THREADS=$(NUM_THREADS) tests/unit/run.sh 31
 
 bench:
 	tests/run_bench.sh all

@@ -176,6 +176,9 @@ Open
 - The RTL check rests 605 of 23,546 compare points, in the array's
   multipliers, on its random runs instead of a proof.
 - Two mutants survive (``u_window.load_valid`` stuck at 1, and bit 0 of
-  ``act_site`` in the phase-B capture select). They are judged unreachable
-  from the ports by reasoning only.
+  ``act_site`` in the ``next_column`` select). A lockstep simulation of every
+  bench run, outside the repository, showed that neither changes an output in
+  any cycle. The second is proved unreachable for the sequencer under the
+  array's result timing (``make formal``). The first rests on simulation and
+  reasoning.
 - The hold margin at FF is 10.9 ps after extraction by sign-off.
