@@ -224,10 +224,18 @@ cases-check:
 flush-sweep:
 	$(PYTHON) tests/check_flush_sweep.py --build $(BUILD)/flush_sweep
 
-# capture order in the window, proved for the sequencer, and the array timing that the proof assumes
+# window capture and load order, proved for the sequencer and the window, and the array timing
+# that the proofs assume
+FORMAL_RUNS := capture_order load_order:window load_order:array
+
 formal:
 	@mkdir -p $(BUILD)/formal
-	sby -f -d $(BUILD)/formal/capture_order tests/formal/capture_order.sby > $(BUILD)/formal/capture_order.log 2>&1 || { tail -n 5 $(BUILD)/formal/capture_order.log; exit 1; }
+	@for run in $(FORMAL_RUNS); do \
+	  file=$${run%%:*}; task=$$(echo $$run | sed -n 's/.*://p'); name=$$(echo $$run | tr : _); \
+	  echo "sby $$name"; \
+	  sby -f -d $(BUILD)/formal/$$name tests/formal/$$file.sby $$task > $(BUILD)/formal/$$name.log 2>&1 \
+	    || { tail -n 5 $(BUILD)/formal/$$name.log; exit 1; }; \
+	done
 	NUM_THREADS=$(NUM_THREADS) tests/unit/run.sh 31
 
 bench:

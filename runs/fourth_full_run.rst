@@ -178,7 +178,7 @@ Open
 - Two mutants survive (``u_window.load_valid`` stuck at 1, and bit 0 of
   ``act_site`` in the ``next_column`` select). A lockstep simulation of every
   bench run, outside the repository, showed that neither changes an output in
-  any cycle. The second is proved unreachable for the sequencer under the
-  array's result timing (``make formal``). The first rests on simulation and
-  reasoning.
+  any cycle. ``make formal`` proves for the sequencer and the window that
+  neither changes a word that the array uses; that the array reads
+  ``lane_act`` only after layer-1 and layer-2 steps rests on reading its RTL.
 - The hold margin at FF is 10.9 ps after extraction by sign-off.

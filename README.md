@@ -61,19 +61,22 @@ not of the design.
 
 Weaknesses that no check reports:
 
-- Two mutants survive, and neither is found to change an output. With
-  `u_window.load_valid` stuck at 1, the window also loads the words of rows
-  -1 and 5, which the lane select clears by position, and for two cycles
-  after a reset it loads stale read tags, which every pass reloads before a
-  layer-2 step reads them. With bit 0 of `act_site` stuck at 1 in the
-  `next_column` select, the layer-1 result of site 0 is also written into the
-  word that the result of site 1 overwrites at the next edge. `make formal`
-  proves with SBY that the sequencer raises no slide between those two
-  results, under the array's result timing, which the array's unit testbench
-  checks in the same target. A lockstep simulation of each mutant beside the
-  original RTL over every bench run, made outside the repository, showed no
-  output difference in any cycle. The first mutant has no proof: two SBY
-  attempts gave no answer within 45 minutes.
+- Two mutants survive the sign-off draw, and `make formal` proves that
+  neither can change a word that the array uses. With bit 0 of `act_site`
+  stuck at 1 in the `next_column` select, the result of site 0 is also
+  written into the word that the result of site 1 overwrites at the next
+  edge, and the capture-order proof shows that the sequencer raises no
+  slide between the two. With `u_window.load_valid` stuck at 1, the window
+  also loads words that the original leaves alone (rows -1 and 5, and stale
+  read tags after a reset), and the load-order proof shows that no such word
+  is selected with its keep bit in a layer-2 step. Both proofs take the
+  array's result timing from a third proof on the array RTL. Two links rest
+  on other grounds: that the array reads `lane_act` only after layer-1 and
+  layer-2 steps is read from its RTL, and that the load-order proof marks
+  exactly the words that the mutant changes was checked against the mutated
+  window outside the repository. A lockstep simulation of each mutant beside
+  the original over every bench run, also outside the repository, showed no
+  output difference in any cycle.
 - The RTL check proves 22,941 of 23,546 compare points; 605 in the array's
   multipliers rest on its random runs.
 - The hold margin at FF is 10.9 ps at sign-off.
@@ -100,8 +103,9 @@ checks (constraints that match nothing, unconstrained endpoints, macro
 legality, supply connections, the floorplan and scan targets) and
 `signoff run --early` on the placed database.
 
-Other targets: `make formal` (the capture-order proof for the sequencer,
-about 15 minutes, and the array's unit testbench), `make synth`, `make place`, `make route`, `make final` (GDS),
+Other targets: `make formal` (the capture-order proof, about 13 minutes,
+the load-order and array-timing proofs, seconds each, and the array's unit
+testbench; outside CI), `make synth`, `make place`, `make route`, `make final` (GDS),
 `make views` (hand-off views), `make bench` (the bench on Verilator at 31 and
 28 lanes), `make check-floorplan`, and `make signoff`, which rebuilds every
 stage and runs the whole `signoff run signoff/npd.toml` and the own checks
