@@ -118,3 +118,13 @@ reached (taps included after the floorplan).
      - 0
      - 8,457.0
      - fourth_full_run
+   * - fifth full run
+     - ``cc07cdc``
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +35.0 ps
+     - 0
+     - +16.3 ps
+     - 0
+     - 0
+     - 8,462.2
+     - fifth_full_run
