@@ -170,15 +170,18 @@ fourth run made.
 Open
 ----
 
-- The locked planned size (cells = 98000) is twice the specification's
-  estimate of about 49,000 cells, so the size bar does not hold synthesis to
-  the specification. It stays in signoff/pending as lock-cells.
+- The locked ``cells`` of 98,000 is a ceiling at twice the specification's
+  estimate of about 49,000 synthesized cells, because synthesis settings
+  alone move the count by half. It bounds no requirement of the
+  specification. The run listed it in signoff/pending as lock-cells, a row
+  that has since been removed.
 - The RTL check rests 605 of 23,546 compare points, in the array's
   multipliers, on its random runs instead of a proof.
 - Two mutants survive (``u_window.load_valid`` stuck at 1, and bit 0 of
-  ``act_site`` in the ``next_column`` select). A lockstep simulation of every
-  bench run, outside the repository, showed that neither changes an output in
-  any cycle. ``make formal`` proves for the sequencer and the window that
-  neither changes a word that the array uses; that the array reads
-  ``lane_act`` only after layer-1 and layer-2 steps rests on reading its RTL.
+  ``act_site`` in the row-1 ``next_column`` select). ``make mutant-lockstep``
+  simulates each beside the original RTL over every bench run and finds no
+  output difference in any cycle. ``make formal`` proves for the sequencer
+  and the window that neither changes a word that the array uses; that the
+  array reads ``lane_act`` only after layer-1 and layer-2 steps rests on
+  reading its RTL.
 - The hold margin at FF is 10.9 ps after extraction by sign-off.

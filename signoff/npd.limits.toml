@@ -54,3 +54,7 @@ output_ns = [0.0, 0.55]
 [[goal]]
 figure = "bench_round_cycles"
 max = 780
+
+[[goal]]
+figure = "die_area_um2"
+max = 28905
