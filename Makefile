@@ -238,13 +238,15 @@ formal:
 	done
 	NUM_THREADS=$(NUM_THREADS) tests/unit/run.sh 31
 
+include tests/mutants.mk
+
 bench:
 	tests/run_bench.sh all
 
 function-signoff:
 	signoff run signoff/npd.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/signoff/function
 
-test: model-test cases-check flush-sweep function-signoff
+test: model-test cases-check flush-sweep mutants-own function-signoff
 
 early: $(BUILD)/detail_place.odb
 	signoff run signoff/npd.toml --early $(BUILD)/detail_place.odb --out $(BUILD)/signoff/early
