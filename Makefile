@@ -136,34 +136,7 @@ $(BUILD)/reports/final_layout.png: $(BUILD)/final.gds flow/layout_image.py
 	$(PIN_CPUS) $(KLAYOUT_PYTHON) flow/layout_image.py $< $@ > $(BUILD)/logs/layout_image.log 2>&1 || { tail -n 20 $(BUILD)/logs/layout_image.log; exit 1; }
 
 # hand-off views
-VIEWS := npd.gds npd.lef npd_SS.lib npd_FF.lib npd.v npd.spef npd.sdc
-.PHONY: views
-views: $(addprefix $(BUILD)/views/,$(VIEWS))
-
-$(BUILD)/views/npd.gds: $(BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(BUILD)/views/npd.v: $(BUILD)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(BUILD)/views/npd.spef: $(BUILD)/final.spef
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The timing models are written without the driving cell of the ports,
-# which write_timing_model would count into every arc.
-$(BUILD)/views/npd.sdc: $(BUILD)/final.sdc
-	@mkdir -p $(@D)
-	awk '/^set_driving_cell/ { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }' $< > $@
-
-$(BUILD)/views/npd.lef: $(BUILD)/final.odb flow/views.tcl
-	@mkdir -p $(@D)
-	VIEW=lef $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_lef.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_lef.log; exit 1; }
-
-$(BUILD)/views/npd_%.lib: $(BUILD)/final.odb $(BUILD)/views/npd.sdc $(BUILD)/views/npd.spef flow/views.tcl
-	VIEW=liberty LIB_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$*.log; exit 1; }
+include flow/views.mk
 
 # sign-off: the command on the rebuilt layout, and the project's own checks
 SIGNOFF_JOBS ?= $(NUM_THREADS)
