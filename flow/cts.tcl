@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] mirror.tcl]
 
 load_corner_stage detail_place
 read_mode_constraints func
@@ -422,7 +423,7 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 set violations [check_placement -verbose -report_file_name $build/reports/cts_violations.txt]
 if {$violations > 0} {
   utl::error FLW 41 "$violations placement violations, see reports/cts_violations.txt"

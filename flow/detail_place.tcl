@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] mirror.tcl]
 
 load_stage scan_stitch
 read_mode_constraints func
@@ -25,7 +26,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 set_placement_padding -global -left $::env(DPL_PAD_SITES) -right $::env(DPL_PAD_SITES)
 detailed_placement
-optimize_mirroring
+mirror_cells
 set violations [check_placement -verbose -report_file_name $build/reports/detail_place_violations.txt]
 if {$violations > 0} {
   utl::error FLW 30 "$violations placement violations, see reports/detail_place_violations.txt"
