@@ -141,7 +141,7 @@ include flow/views.mk
 # sign-off: the command on the rebuilt layout, and the project's own checks
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 OWN_CHECKS := reset-x-sim scan-flush clock-tree vt-share
-.PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-run own-checks vt-record repeat-check $(OWN_CHECKS)
 
 # signoff/npd.toml names build/final.odb and build/final.gds, so a
 # sign-off run needs the default build folder.
@@ -149,14 +149,29 @@ signoff:
 	$(if $(filter build,$(BUILD)),,$(error signoff/npd.toml reads build/, run make signoff with BUILD=build))
 	$(MAKE) --no-print-directory final
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory vt-record || status=1; \
+	$(MAKE) --no-print-directory records || status=1; \
 	exit $$status
 
-# RECORD=1 writes the run's figures to runs/signoff.csv, which later runs
-# are held to.
+# The release bars leave nothing open. RECORD=1 writes the run's figures to
+# runs/signoff.csv, which later runs are held to.
 signoff-run:
-	$(PIN_CPUS) signoff run signoff/npd.toml --out $(BUILD)/signoff/npd -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+	$(PIN_CPUS) signoff run signoff/npd.toml --release --out $(BUILD)/signoff/npd -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+
+# Vt record: the database before recovery timed by the sign-off command
+# beside the final one
+vt-record: $(BUILD)/route_repair.odb $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	@# a failing verdict still records its figures; the table prints it
+	$(PIN_CPUS) signoff run signoff/npd.toml --only timing -D odb=$(BUILD)/route_repair.odb \
+	  --out $(BUILD)/signoff/pre_recovery -j $(SIGNOFF_JOBS) > $(BUILD)/logs/pre_recovery.log 2>&1 || test $$? -eq 1
+	@tail -n 1 $(BUILD)/logs/pre_recovery.log
+	$(PIN_CPUS) $(PYTHON) scripts/vt_record.py $(BUILD)/route_repair.odb $(BUILD)/signoff/pre_recovery/report.json \
+	  $(BUILD)/final.odb $(BUILD)/signoff/npd/report.json $(BUILD)/reports/vt_recover.txt > $(BUILD)/reports/vt_record.md
+	@cat $(BUILD)/reports/vt_record.md
 
 own-checks: $(OWN_CHECKS)
 
@@ -171,6 +186,12 @@ clock-tree: $(BUILD)/final.odb $(BUILD)/final.spef
 
 vt-share: $(BUILD)/final.odb
 	$(PYTHON) checks/vt_share.py $(BUILD)/final.odb --timing $(BUILD)/reports/final_timing.txt
+
+# Two builds of the same inputs at the same thread count must agree file
+# for file: make repeat-check OTHER=path/to/other/build
+repeat-check:
+	$(if $(OTHER),,$(error name the other build folder with OTHER=))
+	$(PIN_CPUS) $(PYTHON) scripts/stage_hashes.py $(BUILD) $(OTHER)
 
 ci-place: $(BUILD)/global_place.odb
 	@for mode in func shift; do \
@@ -231,3 +252,5 @@ ci-flow: ci-place check-floorplan early
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+
+include flow/records.mk

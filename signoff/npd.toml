@@ -2,9 +2,14 @@ include = "signoff/npd.limits.toml"
 design = "design.json"
 patience = 4
 
+# the database that timing reads; the Vt record also times the one before
+# recovery (-D odb=build/route_repair.odb)
+[vars]
+odb = "build/final.odb"
+
 [files]
 synth = "build/synth/npd.v"
-odb = "build/final.odb"
+odb = "$odb"
 gds = "build/final.gds"
 
 [[mode]]
