@@ -2,43 +2,303 @@ Sphalerite-NPD integration notes
 ================================
 
 Sphalerite-NPD is delivered as a flat hard block, one instance for each
-distance-9 logical patch. Its input stream comes from the readout aggregator on
-the west edge. The residual stream goes to the matching decoder and the
-correction stream to the Pauli frame unit, both on the east edge. The scan
-ports are on the south edge. The ports, packets, records and reset edges are
-given in the Sphalerite-NPD interface document, and the block's design and
-budgets in the Sphalerite-NPD specification.
+distance-9 logical patch. Its outline is 207.468 x 139.320 um around a core of
+203.148 x 135.000 um. The input stream comes from the readout aggregator on the
+west edge. The residual stream goes to the matching decoder and the correction
+stream to the Pauli frame unit, both on the east edge. The scan ports are on
+the south edge. The ports, packets, records and reset edges are given in the
+Sphalerite-NPD interface document, and the block's design and budgets in the
+Sphalerite-NPD specification.
+
+Figures that come from a run are those of the release run, the full sign-off
+run whose database the hand-off views are built from. Figures that follow from
+the committed settings, such as the outline, layers, pin slots and grid
+pitches, hold for every build.
+
+Ports
+-----
+
+Every output comes from a register. Every input except ``res_ready`` and
+``cor_ready`` goes straight to a register, and the two ready inputs drive the
+load enables of their output registers, so no path runs from an input to an
+output. Every port meets a buffer before any logic. Pins are 0.024 um wide and
+reach 0.2 um into the outline. Positions are pin centres in the abstract LEF,
+measured from the southwest corner of the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 30 24
+
+   * - Ports
+     - Edge, layer
+     - Position (um)
+     - Neighbour
+   * - ``clk_core``
+     - west, M4
+     - y = 2.652
+     - chip clock spine
+   * - ``rst_core_n``
+     - west, M4
+     - y = 4.476
+     - chip reset controller
+   * - ``in_valid``, ``in_ready``, ``in_data[63:0]``
+     - west, M4
+     - y = 5.148 and 5.820, then 6.492 to 48.252
+     - readout aggregator
+   * - ``cor_valid``, ``cor_ready``, ``cor_data[31:0]``
+     - east, M4
+     - y = 3.132 and 5.148, then 7.116 to 68.652
+     - Pauli frame unit
+   * - ``res_valid``, ``res_ready``, ``res_data[63:0]``
+     - east, M4
+     - y = 70.188 and 71.196, then 72.204 to 136.668
+     - matching decoder
+   * - ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` in turn for k = 0
+       to 7
+     - south, M5
+     - x = 9.036, then 14.748 to 100.860
+     - chip scan access
 
 Clock
 -----
 
-``clk_core`` comes from the chip's clock spine and enters the block at its
-southwest corner, at the southmost pin slot of the west edge. It is the only
-clock of the block. The block runs at 1.0 GHz in functional operation and at
-200 MHz for scan shift, on the same pin. The tree inside the block is built to
-the insertion delay and skew limits under Clocking in the specification. The
-chip balances its own tree against the clock latency that the block's Liberty
-views carry.
+``clk_core`` enters on the west edge at the southmost pin slot, on M4, next to
+the southwest corner. It is the only clock of the block, at 1.0 GHz in mode
+func and 200 MHz in mode shift on the same pin, and every register takes its
+rising edge. Sign-off assumes a 50% duty cycle and carries 30 ps of setup and
+8 ps of hold uncertainty, which must cover the jitter of the clock that the chip
+delivers to the pin.
 
-Reset
------
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from the pin. The chip must therefore balance its tree so that
+the edge reaches the block's pin earlier than the neighbours' port registers by
+the block's mean arrival. The Liberty models carry this latency as minimum and
+maximum clock-tree paths from the pin, and a chip timer that reads them applies
+it by itself. The table gives the latency of the release run in ps, without
+derates, for a rising and a falling edge at the pin.
 
-``rst_core_n`` is active low and synchronous to ``clk_core``. It must come from
-the chip's reset controller, which synchronizes it, since the block has no
-reset synchronizer. It is timed as an ordinary input with the input budget of
-the other west-edge ports. It must stay low for at least the minimum reset
-length given under Reset in the interface document.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
 
-The readout aggregator, the matching decoder and the Pauli frame unit must take
-the same reset as the block. Each of them discards its partial packets and
-records and starts again at a header. A reset of the block alone, while its
-neighbors keep running, is not supported, because the three streams then lose
-their framing. A beat that transfers before the reset stops the streams
-without completing its packet or record is discarded by both ends.
+   * - Source
+     - SS
+     - FF
+   * - Liberty models, rise, min to max
+     - 226.9 to 288.5
+     - 157.7 to 203.4
+   * - Liberty models, fall, min to max
+     - 242.7 to 306.0
+     - 162.3 to 217.3
+   * - final timing report, rise, min to max
+     - 235.8 to 299.1
+     - 161.8 to 208.2
+   * - final timing report, fall, min to max
+     - 251.7 to 316.6
+     - 166.7 to 222.4
+   * - clock tree check, insertion and skew
+     - 299.1 and 51.8
+     - 208.2 and 38.2
+   * - sign-off, mean arrival at the registers
+     - 263.4
+     - 176.9
 
-After power-up the weight memories hold undefined data, and after a reset
-the registers are 0, so the block must be configured before the first round
-(Configuration).
+The model latency is a scalar for an ideal edge at the pin. The final timing
+report keeps the BUFx4_ASAP7_75t_R that the constraints place in front of
+``clk_core``, and the slew of that driver adds 8.9 to 10.6 ps at SS and 4.1 to
+5.1 ps at FF. The chip must add the effect of its own slew at the pin in the
+same way. The clock tree check and sign-off hold the tree to the limits under
+Clocking in the specification, in both modes.
+
+Port timing
+-----------
+
+The port budgets are the specification's (Timing budgets). They stand in the
+constraints of each mode as maximum input and output delays, counted from the
+mean clock arrival at the registers, with a minimum delay of 0 ps on every
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Ports
+     - Mode func
+     - Mode shift
+   * - ``rst_core_n``, ``in_valid``, ``in_data``
+     - input 400 ps
+     - input 2.0 ns
+   * - ``in_ready``
+     - output 400 ps
+     - output 2.0 ns
+   * - ``res_valid``, ``res_data``
+     - output 550 ps
+     - output 2.0 ns
+   * - ``res_ready``
+     - input 400 ps
+     - input 2.0 ns
+   * - ``cor_valid``, ``cor_data``
+     - output 450 ps
+     - output 2.0 ns
+   * - ``cor_ready``
+     - input 400 ps
+     - input 2.0 ns
+   * - ``scan_in``
+     - input 400 ps
+     - input 2.0 ns
+   * - ``scan_out``
+     - output 400 ps
+     - output 2.0 ns
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+
+A neighbour that drives an input must fit its clock-to-output, its wire to the
+pin and the lag of its clock behind the block's mean arrival within the input
+budget at SS. At FF the same sum must not be negative. A neighbour that takes
+an output must fit its wire, its setup time and the time by which its clock
+arrives before the block's mean arrival within the output budget at SS. At FF
+its hold time, less its wire, plus the lag of its clock behind the block's mean
+arrival, must not be positive. The constraints assume that every input is
+driven by a BUFx4_ASAP7_75t_R with an ideal edge at its input and that every
+output drives 5 fF. A neighbour that drives more weakly or loads more must be
+timed at chip level, because the Liberty models leave out both.
+
+The models give the arcs of each port group from the ``clk_core`` pin, in ps,
+as printed by ``make views`` from the release run's database. Setup and hold
+are the worst over the group's pins and edges. Clock-to-output is read at 5 fF.
+The sign-off columns give the worst slack in mode func of the same ports
+against their budgets, setup at SS and hold at FF, where each is worst.
+
+.. list-table:: Inputs
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 17 17
+
+   * - Ports
+     - Pin cap (fF)
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Sign-off setup slack SS
+     - Sign-off hold slack FF
+   * - ``in_valid``
+     - 0.7
+     - -76.6
+     - 118.6
+     - -90.8
+     - 113.8
+     - 345.2
+     - 27.8
+   * - ``in_data``
+     - 2.1
+     - -63.7
+     - 150.6
+     - -80.4
+     - 125.5
+     - 328.3
+     - 16.6
+   * - ``rst_core_n``
+     - 0.7
+     - -59.5
+     - 118.1
+     - -80.7
+     - 111.6
+     - 327.6
+     - 29.8
+   * - ``res_ready``
+     - 6.2
+     - 198.3
+     - 25.4
+     - 76.5
+     - 65.4
+     - 40.8
+     - not listed
+   * - ``cor_ready``
+     - 17.3
+     - 137.2
+     - 66.1
+     - 56.6
+     - 59.5
+     - 94.2
+     - not listed
+   * - ``scan_in``
+     - 5.9
+     - -64.5
+     - 156.7
+     - -86.2
+     - 124.6
+     - 332.0
+     - 19.7
+   * - ``scan_en``
+     - 1.4
+     - no arc
+     - no arc
+     - no arc
+     - no arc
+     - not timed
+     - not timed
+
+.. list-table:: Outputs
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Ports
+     - Clock to output SS
+     - Clock to output FF
+     - Sign-off setup slack SS
+     - Sign-off hold slack FF
+   * - ``in_ready``
+     - 463.5
+     - 274.7
+     - 355.0
+     - 81.0
+   * - ``res_valid``
+     - 410.6
+     - 258.1
+     - 226.8
+     - 83.3
+   * - ``res_data``
+     - 459.8
+     - 274.3
+     - 210.1
+     - 52.5
+   * - ``cor_valid``
+     - 526.1
+     - 318.8
+     - 240.5
+     - 123.7
+   * - ``cor_data``
+     - 562.2
+     - 347.0
+     - 202.7
+     - 91.3
+   * - ``scan_out``
+     - 453.9
+     - 267.5
+     - 353.0
+     - 56.7
+
+Sign-off lists the worst path at each endpoint only, and no path from
+``res_ready`` or ``cor_ready`` is the worst hold path at its endpoint, so their
+hold slack is at least the block's worst hold slack of 16.3 ps in the release
+run. In mode shift the same arcs meet the 2.0 ns budgets with at least
+2,440.8 ps of setup slack at SS, and the hold slacks are those of mode func.
+The shift models carry the same arcs as the func models.
+
+The models and sign-off see the same arcs in different frames. A model figure
+is measured from the ``clk_core`` pin, without the port budgets, the derates
+(5% on cells and nets, 10% on the SRAM macros), the clock uncertainty or the
+port driver. Sign-off counts the budgets from the mean clock arrival and
+includes all of these, and the late derate also delays the clock arrival that
+the input budgets count from. For ``res_ready`` at SS the model leaves
+1000 - 30 - 263.4 - 400 - 198.3 = 108.3 ps, where sign-off finds 40.8 ps. For
+``cor_data`` the model leaves 1000 - 30 + 263.4 - 450 - 562.2 = 221.2 ps, where
+sign-off finds 202.7 ps. The final timing report, which keeps the driver and
+the derates, puts the ``res_ready`` setup figure at 244.0 ps at SS in mode
+shift and 99.6 ps at FF in mode func, against 198.3 and 76.5 ps in the models.
+A chip timer that reads the models must therefore apply its own derates,
+uncertainty and port drivers.
 
 Streams and backpressure
 ------------------------
@@ -48,9 +308,9 @@ beat and its data until it transfers, and must not wait for ready before
 raising valid.
 
 ``in_ready`` comes from a register. ``res_ready`` and ``cor_ready`` drive the
-load enables of the block's output registers directly, without a register, so
-each must reach its pin within the input budget of the east-edge ports. A
-registered copy of either ready would lose or repeat beats after a stall.
+load enables of the block's output registers without a register, because a
+registered copy of either would lose or repeat beats after a stall. They have
+the least setup slack of any port (Port timing).
 
 The block drops no record. A stall on either output stream holds back the next
 pass, and through it the input stream, while the other output stream keeps
@@ -67,9 +327,9 @@ the specification, and a change of the layer-1 weights, layer-1 bias, layer-1
 shift or site mask mixes two centers. The procedure is as follows.
 
 1. After power-up, apply reset.
-2. Send one WEIGHT packet for each weight word in use (18 words at 31 or 32 lanes, 9
-   for each grid) and one REGISTER packet for each register whose value is not
-   0.
+2. Send one WEIGHT packet for each weight word in use (18 words at 31 lanes,
+   9 for each grid) and one REGISTER packet for each register whose value is
+   not 0.
 3. Send the ROUND packets of the stream.
 4. For a network change, send a FLUSH, which releases the records of the last
    two centers, then the new WEIGHT and REGISTER packets, then the rounds of
@@ -77,9 +337,8 @@ shift or site mask mixes two centers. The procedure is as follows.
 
 A full configuration takes 18 WEIGHT packets of 17 beats and at most 46
 REGISTER packets of 2 beats, about 400 beats in all. Weight words survive a
-reset, but a reset in the middle of a WEIGHT packet can leave that word partly
-written, so the word must be sent again. Registers must be written again after
-each reset.
+reset but not a scan test (Scan). Registers must be written again after each
+reset.
 
 Throughput and latency
 ----------------------
@@ -95,65 +354,272 @@ The records of center round ``c`` leave once round ``c + 2`` has been accepted
 and its pass has run. The first two rounds of a stream release no records, and
 a FLUSH releases the records of the last two centers.
 
+Reset
+-----
+
+``rst_core_n`` is active low and synchronous to ``clk_core``. The block has no
+reset synchronizer, so the chip's reset controller must synchronize it and
+drive it as an ordinary input within the 400 ps input budget. With edges ``a``
+and ``b`` as defined under Reset in the interface document, the rules are:
+
+- ``rst_core_n`` stays low for at least 4 cycles (``b - a`` at least 4), the
+  minimum reset length that the specification derives under Reset.
+- The readout aggregator, the matching decoder and the Pauli frame unit take
+  ``rst_core_n`` from the same output of the reset controller, so that all four
+  sample it at the same edges.
+- While a neighbour is in reset it offers and accepts no beat, and it leaves
+  reset with no partial packet or record. Its reset must act at some edge from
+  ``a + 2`` to ``b + 2``, where no beat can transfer. This holds for a
+  neighbour whose reset reaches its stream state within ``b - a + 2`` edges of
+  sampling ``rst_core_n`` low, which is 6 edges at the minimum length.
+- A beat that transfers at edge ``a + 1`` or earlier without completing its
+  packet or record is discarded at both ends. The first beat after the reset
+  transfers no earlier than edge ``b + 3`` and starts a new packet or record
+  on every stream.
+- Reset clears the configuration registers to 0, so they must be written
+  again. The weight words are kept, except that a WEIGHT packet cut by the
+  reset can leave its word partly written, because the word is written 256
+  bits at a time. That word must be sent again.
+
+A reset of the block alone, while its neighbours keep running, is not
+supported, because the three streams then lose their framing.
+
 Scan
 ----
 
-The block has full scan in 8 chains, with ``scan_in`` and ``scan_out`` 8 bits
-wide and ``scan_en`` common to all chains. The chains shift at 200 MHz with
-``scan_en`` at 1, which also opens all clock gates. ``scan_en`` must be held
-at 0 in functional operation. Capture runs with ``scan_en`` at 0 and is timed
-as the functional mode.
+The block has full scan in 8 chains. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``, and ``scan_en`` is common to all chains. Every flop is an SDFH
+scan flop, and the chains are stitched by location after global placement, so
+their order changes with every layout. The flow records the order of each
+build in ``scan_chains.txt`` in its build folder (chain, position, instance and
+inversion), and the same order can be traced in the final netlist.
 
-Each scan flop has only an inverting output, so a chain inverts its data
-once per flop. The order of the flops in each chain is set by placement and can
-be read from the final netlist. The SRAMs are not in a chain, and the block
-comes with no test patterns.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Flops each, release run
+     - End to end
+   * - 0, 1, 2, 4, 5, 6
+     - 924
+     - true
+   * - 3, 7
+     - 925
+     - inverted
+
+The SDFH flops have only an inverting output, so the flop at position ``p`` of
+a chain holds the value shifted in at ``scan_in`` inverted ``p`` times, and a
+chain of ``n`` flops returns it at ``scan_out`` inverted ``n`` times. The chains
+shift at 200 MHz (mode shift) with ``scan_en`` at 1, so a full load of the
+longest chain takes 925 cycles, or 4.625 us. Capture runs with ``scan_en`` at 0
+and is timed as mode func.
+
+``scan_en`` drives the scan enable of every flop and the test enable of each of
+the 17 clock gates, which it holds open during shift. It is held at 0 in mode
+func and at 1 in mode shift, so it has no timing arc in the models and no path
+at sign-off. The chip must switch it with enough time before the next
+``clk_core`` edge reaches the block, and the block gives no figure for its
+delay.
+
+With the test enables held at 1, OpenSTA passes no clock edge through the
+gates, and the registers behind them would go untimed in mode shift. The flow
+therefore holds the SE pins of the 17 clock gates at 0 in its own timing of
+mode shift, which keeps the same arcs from CLK to GCLK, and the written
+``npd_shift.sdc`` keeps those lines. Sign-off reads the mode's constraints
+without them and times the gated registers itself. A chip timer that reads
+``npd_shift.sdc`` needs the same lines.
+
+The SRAMs are not in a chain. Their chip enables and write enables are driven
+from scan flops, and ``scan_en`` does not block them, so shift and capture can
+write the weight and activation memories. The weight words must be loaded
+again after any scan test. The block comes with no test patterns.
 
 Physical integration
 --------------------
 
-The block uses M1 to M7 for signals and carries its power mesh on M8 and M9,
-with its VDD and VSS pins on M9. Chip signals route around the block. The
-block is held to its own static IR-drop limit, with the macro power given
-under Timing budgets in the specification, and the drop in the chip's grid
-above the M9 pins adds to it. The block's total power has not been measured
-yet.
+Signals are routed on M2 to M7, and M1 is used inside the cells only. The clock
+tree is routed on M5 to M7. M8 and M9 carry the power mesh, and the block's
+VDD and VSS pins are on M9. The abstract LEF obstructs M1 to M9 and the six
+threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) over
+the outline from y = 0 to 137.920 um. Chip signals must route around the block,
+since the kit has no routing layer above M9. The northmost 1.400 um of the
+outline (y = 137.920 to 139.320 um) is not obstructed and holds no shape.
 
-The outline starts at about 195 x 130 um and is fixed at RTL freeze. Until then
-the chip floorplan must allow for the range derived under Floorplan in the
-specification.
+The power grid of the block is built by pdngen with the settings below. The
+offsets are pdngen's, from the core boundary at (2.16, 2.16) um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - rails
+     - 0.018
+     - along the rows
+     -
+     -
+   * - M5
+     - vertical
+     - 0.120
+     - 0.072
+     - 5.4
+     - 0.300
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 10.8
+     - 1.080
+   * - M8
+     - horizontal
+     - 1.600
+     - 1.600
+     - 21.6
+     - 2.160
+   * - M9
+     - vertical
+     - 1.600
+     - 1.600
+     - 21.6
+     - 2.160
+
+The abstract LEF gives the supply pins as 10 M9 stripes for each rail, 1.6 um
+wide at a pitch of 21.6 um. The M8 stripes are not pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Rail
+     - Layer
+     - Stripes (um, k = 0 to 9 on M9 and 0 to 6 on M8)
+     - Extent (um)
+   * - VSS
+     - M9
+     - x = 3.52 + 21.6k to 5.12 + 21.6k
+     - y = 2.151 to 137.169
+   * - VDD
+     - M9
+     - x = 6.72 + 21.6k to 8.32 + 21.6k
+     - y = 2.151 to 137.920
+   * - VSS
+     - M8
+     - y = 3.52 + 21.6k to 5.12 + 21.6k
+     - x = 2.968 to 199.520
+   * - VDD
+     - M8
+     - y = 6.72 + 21.6k to 8.32 + 21.6k
+     - x = 4.056 to 202.720
+
+The chip's grid reaches the block only through these M9 pins, so its M9 straps
+over the block must lie exactly on them. A chip mesh with the same pitch of
+21.6 um therefore places the block at an x offset that brings the stripes onto
+its own straps.
+
+Static IR drop is limited to 3% per rail within the block, with ideal supplies
+at the 10 M9 pin shapes of each rail, and the drop in the chip's grid down to
+those pins adds to it. In the release run sign-off measured 1.00% (7.03 mV) on
+VDD and 0.99% (6.92 mV) on VSS, and a block power of 66.5 mW on the sustained
+workload at the typical corner in mode func. Both rest on the typical-only SRAM
+views and on the macro power that the specification (Timing budgets) and the
+sign-off limits give, 3 mW for each weight macro and 1.5 mW for each
+activation macro at full rate, so they are estimates.
 
 Hand-off views
 --------------
 
+``make views`` builds the hand-off views from the final database into
+``views`` in the build folder, checks that each is present and not empty, and
+prints their figures. ``make signoff`` builds them as well. No view is kept in
+the repository. The model figures in these notes come from ``make views`` on
+the release run's database.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 34
+   :widths: 22 30 48
 
    * - View
-     - Content
-     - Origin
-   * - GDS
-     - final layout of the block
-     - built by make
-   * - LEF
-     - abstract with pins on M4 and M5 and supply pins on M9
-     - built by make
-   * - Liberty
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-     - built by make, one corner per session
-   * - netlist
-     - final netlist with the scan chains
-     - built by make
-   * - SPEF
-     - parasitics of the final layout
-     - built by make
-   * - SDC
-     - constraints of modes func and shift
-     - kept as source in the repository
+     - Corners, modes
+     - Content and origin
+   * - ``npd.gds``
+     - none
+     - final layout, streamed by KLayout from the routed DEF with the kit's
+       cell layouts. The eight SRAM macros are empty cells, because the kit
+       ships no layout for them.
+   * - ``npd.lef``
+     - none
+     - abstract written by OpenROAD, with signal pins on M4 and M5, supply
+       pins on M9 and the obstructions above
+   * - ``npd.v``
+     - none
+     - final netlist with the scan chains, without supply ports, fill cells
+       or tap cells
+   * - ``npd_pg.v``
+     - none
+     - final netlist with ``VDD`` and ``VSS`` ports and every cell
+   * - ``npd.spef``
+     - all corners
+     - parasitics of the final layout from the flow's extraction
+   * - ``npd_func.sdc``, ``npd_shift.sdc``
+     - func, shift
+     - constraints written by the timer after the flow has read the mode's
+       constraints, standalone
+   * - ``npd_func_SS.lib``, ``npd_func_FF.lib``, ``npd_shift_SS.lib``,
+       ``npd_shift_FF.lib``
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C), func and shift
+     - timing models written by OpenSTA, one corner and mode a session, on
+       ``npd.spef``
 
-All views except the SDC exist only once make has built them from a clean
-checkout, and none of the built views is kept in the repository. No built view
-existed when these notes were written. The SRAMs lie on no port path, so the
-port arcs of the Liberty views do not rest on the typical-only SRAM models, but
-internal slack through the SRAMs is an estimate.
+The written SDC needs no other file. It gives each port delay against the clock
+pin of the register nearest the mean clock arrival, named in the file, so it
+fits only the netlist that it was written with. One SPEF serves both corners,
+because the flow extracts one.
+
+The Liberty models leave out the following:
+
+- the port budgets, derates, clock uncertainty, port driver and port load, as
+  described under Port timing
+- any arc for ``scan_en``, which is held constant in both modes
+- supply pins as such, since ``VDD`` and ``VSS`` appear as plain input pins
+  without ``pg_pin`` groups
+- any dependence of the clock latency or of the setup and hold figures on the
+  slew at the pin, since these are scalars
+- capacitance and slew limits on the ports
+- a typical corner
+
+No port arc passes through an SRAM, so the port arcs do not rest on the
+typical-only SRAM views, but internal slack through the SRAMs is an estimate.
+
+Open weaknesses
+---------------
+
+- ``res_ready`` has 40.8 ps of setup slack at SS in the release run, the least
+  of any port, and ``in_data`` has 16.6 ps of hold slack at FF. A neighbour
+  clock that arrives after the block's mean arrival spends the setup margin,
+  and one that arrives before it by more than its own clock-to-output and wire
+  spends the hold margin.
+- The models hold the clock latency and the port constraints as scalars for an
+  ideal edge. The chip's own slew at ``clk_core`` (10.6 ps at SS with the
+  assumed driver) and at the inputs must be added by hand.
+- The abstract obstructs M9 over the whole outline, including the 2.151 um
+  between the south edge and the ends of the supply stripes. A chip strap that
+  joins a pin from outside crosses that obstruction, although the layout holds
+  no other shape there.
+- Scan shift writes the SRAMs, ``scan_en`` is untimed, the chain order is not
+  among the hand-off views, and no test patterns exist.
+- The SRAM macros are empty in the GDS and typical-only in timing and power, so
+  chip DRC and LVS treat them as black boxes and their timing, power and IR
+  figures are estimates.

@@ -713,6 +713,13 @@ Data flows west to east through five bands.
      - requantization, decision, residual history, output buffers and output
        ports
 
+Global placement has no fences, so the bands hold the macros and the ports,
+and the logic settles where its nets pull it. In the placed design the
+requantization, decision, configuration and sequencer logic lie in the middle
+of the array, between the weight columns, beside the accumulators that feed
+them, and the east band holds array logic and the output registers. The
+placement picture of each full run shows the units in their own colors.
+
 The macro pins lie on the west edge of each macro in R0, on M4. The western
 column of activation macros is placed in MY and the eastern one in R0, so both
 face the channel. Macros keep R0 or MY. Weight macro ``k`` feeds rows ``2k`` and
