@@ -68,7 +68,10 @@ def main():
             print(f"gds.py: {problem}")
         sys.exit(1)
 
-    result.write(gds_path)
+    # no dates in the library and cell headers, so that a rebuild gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(gds_path, options)
     print(f"wrote {gds_path}: {sum(1 for _ in result.each_cell())} cells, {vias} via cells")
 
 

@@ -25,11 +25,18 @@ def fail(message):
     sys.exit(1)
 
 
+# The SPEF writer puts the time of writing in its header, so that line is
+# left out of the sum.
 def digest(path):
     sha = hashlib.sha256()
     with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            sha.update(block)
+        if str(path).endswith(".spef"):
+            for line in stream:
+                if not line.startswith(b"*DATE "):
+                    sha.update(line)
+        else:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                sha.update(block)
     return sha.hexdigest()
 
 
