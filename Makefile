@@ -156,10 +156,12 @@ signoff:
 	$(MAKE) --no-print-directory records || status=1; \
 	exit $$status
 
-# The release bars leave nothing open. RECORD=1 writes the run's figures to
-# runs/signoff.csv, which later runs are held to.
+# The release bars leave nothing open and hold the figures to
+# runs/signoff.csv, which a release cannot write. RECORD=1 writes it first, in
+# a whole run of its own on the same build.
 signoff-run:
-	$(PIN_CPUS) signoff run signoff/npd.toml --release --out $(BUILD)/signoff/npd -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+	$(if $(RECORD),$(PIN_CPUS) signoff run signoff/npd.toml --record --out $(BUILD)/signoff/record -j $(SIGNOFF_JOBS))
+	$(PIN_CPUS) signoff run signoff/npd.toml --release --out $(BUILD)/signoff/npd -j $(SIGNOFF_JOBS)
 
 # Vt record: the database before recovery timed by the sign-off command
 # beside the final one
