@@ -85,27 +85,27 @@ derates, for a rising and a falling edge at the pin.
      - SS
      - FF
    * - Liberty models, rise, min to max
-     - 226.9 to 288.5
-     - 157.7 to 203.4
+     - 228.0 to 284.0
+     - 158.2 to 198.3
    * - Liberty models, fall, min to max
-     - 242.7 to 306.0
-     - 162.3 to 217.3
+     - 244.0 to 300.2
+     - 163.1 to 211.1
    * - final timing report, rise, min to max
-     - 235.8 to 299.1
-     - 161.8 to 208.2
+     - 236.9 to 294.5
+     - 162.4 to 203.1
    * - final timing report, fall, min to max
-     - 251.7 to 316.6
-     - 166.7 to 222.4
+     - 253.1 to 310.9
+     - 167.6 to 216.2
    * - clock tree check, insertion and skew
-     - 299.1 and 51.8
-     - 208.2 and 38.2
+     - 294.5 and 46.2
+     - 203.1 and 32.6
    * - sign-off, mean arrival at the registers
-     - 263.4
-     - 176.9
+     - 265.1
+     - 178.1
 
 The model latency is a scalar for an ideal edge at the pin. The final timing
 report keeps the BUFx4_ASAP7_75t_R that the constraints place in front of
-``clk_core``, and the slew of that driver adds 8.9 to 10.6 ps at SS and 4.1 to
+``clk_core``, and the slew of that driver adds 8.9 to 10.7 ps at SS and 4.2 to
 5.1 ps at FF. The chip must add the effect of its own slew at the pin in the
 same way. The clock tree check and sign-off hold the tree to the limits under
 Clocking in the specification, in both modes.
@@ -184,52 +184,52 @@ against their budgets, setup at SS and hold at FF, where each is worst.
      - Sign-off hold slack FF
    * - ``in_valid``
      - 0.7
-     - -76.6
-     - 118.6
-     - -90.8
-     - 113.8
-     - 345.2
-     - 27.8
+     - -77.9
+     - 119.9
+     - -92.2
+     - 115.3
+     - 345.0
+     - 27.5
    * - ``in_data``
-     - 2.1
-     - -63.7
-     - 150.6
-     - -80.4
-     - 125.5
-     - 328.3
-     - 16.6
+     - 2.2
+     - -63.9
+     - 151.0
+     - -83.5
+     - 127.3
+     - 325.7
+     - 15.5
    * - ``rst_core_n``
      - 0.7
-     - -59.5
-     - 118.1
-     - -80.7
-     - 111.6
-     - 327.6
-     - 29.8
+     - -60.8
+     - 119.4
+     - -82.1
+     - 113.1
+     - 327.4
+     - 29.5
    * - ``res_ready``
      - 6.2
-     - 198.3
-     - 25.4
-     - 76.5
-     - 65.4
-     - 40.8
+     - 136.9
+     - 43.1
+     - 61.2
+     - 71.0
+     - 106.6
      - not listed
    * - ``cor_ready``
      - 17.3
      - 137.2
-     - 66.1
-     - 56.6
-     - 59.5
-     - 94.2
+     - 68.6
+     - 58.7
+     - 61.9
+     - 92.4
      - not listed
    * - ``scan_in``
      - 5.9
-     - -64.5
-     - 156.7
-     - -86.2
-     - 124.6
-     - 332.0
-     - 19.7
+     - -65.8
+     - 165.3
+     - -87.6
+     - 132.3
+     - 331.7
+     - 14.0
    * - ``scan_en``
      - 1.4
      - no arc
@@ -249,41 +249,41 @@ against their budgets, setup at SS and hold at FF, where each is worst.
      - Sign-off setup slack SS
      - Sign-off hold slack FF
    * - ``in_ready``
-     - 463.5
-     - 274.7
+     - 464.8
+     - 276.2
      - 355.0
      - 81.0
    * - ``res_valid``
-     - 410.6
-     - 258.1
-     - 226.8
-     - 83.3
+     - 424.5
+     - 264.6
+     - 215.2
+     - 88.2
    * - ``res_data``
-     - 459.8
-     - 274.3
-     - 210.1
-     - 52.5
+     - 461.4
+     - 275.9
+     - 210.0
+     - 54.4
    * - ``cor_valid``
-     - 526.1
-     - 318.8
-     - 240.5
-     - 123.7
+     - 531.2
+     - 322.3
+     - 236.7
+     - 125.7
    * - ``cor_data``
-     - 562.2
-     - 347.0
-     - 202.7
-     - 91.3
+     - 558.4
+     - 345.5
+     - 208.2
+     - 94.9
    * - ``scan_out``
-     - 453.9
-     - 267.5
-     - 353.0
-     - 56.7
+     - 449.1
+     - 265.2
+     - 357.6
+     - 57.2
 
 Sign-off lists the worst path at each endpoint only, and no path from
 ``res_ready`` or ``cor_ready`` is the worst hold path at its endpoint, so their
-hold slack is at least the block's worst hold slack of 16.3 ps in the release
+hold slack is at least the block's worst hold slack of 10.7 ps in the release
 run. In mode shift the same arcs meet the 2.0 ns budgets with at least
-2,440.8 ps of setup slack at SS, and the hold slacks are those of mode func.
+2,492.4 ps of setup slack at SS, and the hold slacks are those of mode func.
 The shift models carry the same arcs as the func models.
 
 The models and sign-off see the same arcs in different frames. A model figure
@@ -292,11 +292,11 @@ is measured from the ``clk_core`` pin, without the port budgets, the derates
 port driver. Sign-off counts the budgets from the mean clock arrival and
 includes all of these, and the late derate also delays the clock arrival that
 the input budgets count from. For ``res_ready`` at SS the model leaves
-1000 - 30 - 263.4 - 400 - 198.3 = 108.3 ps, where sign-off finds 40.8 ps. For
-``cor_data`` the model leaves 1000 - 30 + 263.4 - 450 - 562.2 = 221.2 ps, where
-sign-off finds 202.7 ps. The final timing report, which keeps the driver and
-the derates, puts the ``res_ready`` setup figure at 244.0 ps at SS in mode
-shift and 99.6 ps at FF in mode func, against 198.3 and 76.5 ps in the models.
+1000 - 30 - 265.1 - 400 - 136.9 = 168.0 ps, where sign-off finds 106.6 ps. For
+``cor_data`` the model leaves 1000 - 30 + 265.1 - 450 - 558.4 = 226.7 ps, where
+sign-off finds 208.2 ps. The final timing report, which keeps the driver and
+the derates, puts the ``cor_ready`` setup figure at 191.0 ps at SS in mode
+shift and 84.7 ps at FF in mode func, against 137.2 and 58.7 ps in the models.
 A chip timer that reads the models must therefore apply its own derates,
 uncertainty and port drivers.
 
@@ -531,8 +531,8 @@ its own straps.
 
 Static IR drop is limited to 3% per rail within the block, with ideal supplies
 at the 10 M9 pin shapes of each rail, and the drop in the chip's grid down to
-those pins adds to it. In the release run sign-off measured 1.00% (7.03 mV) on
-VDD and 0.99% (6.92 mV) on VSS, and a block power of 66.5 mW on the sustained
+those pins adds to it. In the release run sign-off measured 1.01% (7.06 mV) on
+VDD and 0.96% (6.71 mV) on VSS, and a block power of 66.5 mW on the sustained
 workload at the typical corner in mode func. Both rest on the typical-only SRAM
 views and on the macro power that the specification (Timing budgets) and the
 sign-off limits give, 3 mW for each weight macro and 1.5 mW for each
@@ -606,13 +606,14 @@ typical-only SRAM views, but internal slack through the SRAMs is an estimate.
 Open weaknesses
 ---------------
 
-- ``res_ready`` has 40.8 ps of setup slack at SS in the release run, the least
-  of any port, and ``in_data`` has 16.6 ps of hold slack at FF. A neighbour
+- ``cor_ready`` has 92.4 ps of setup slack at SS in the release run, the least
+  of any port, and ``scan_in`` has 14.0 ps of hold slack at FF (``in_data``
+  15.5 ps). A neighbour
   clock that arrives after the block's mean arrival spends the setup margin,
   and one that arrives before it by more than its own clock-to-output and wire
   spends the hold margin.
 - The models hold the clock latency and the port constraints as scalars for an
-  ideal edge. The chip's own slew at ``clk_core`` (10.6 ps at SS with the
+  ideal edge. The chip's own slew at ``clk_core`` (10.7 ps at SS with the
   assumed driver) and at the inputs must be added by hand.
 - The abstract obstructs M9 over the whole outline, including the 2.151 um
   between the south edge and the ends of the supply stripes. A chip strap that

@@ -652,6 +652,39 @@ and the hold windows met by the repair do not move. The three flavors share
 footprint and pins, so the routing is kept and only the GDS changes. Vt shares,
 setup and hold WNS are recorded before and after recovery.
 
+The release run recorded both points with the sign-off command. Timing closed
+at 1.0% SLVT, the clock tree alone, and recovery left the setup WNS at SS
+7.1 ps lower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 12 12 12
+
+   * - Point
+     - SLVT
+     - LVT
+     - RVT
+     - Setup SS, TT, FF (func)
+     - Hold SS, TT, FF
+     - Setup SS (shift)
+   * - timing closed, before recovery
+     - 623 (1.0%)
+     - 61,090 (99.0%)
+     - 0
+     - +37.8, +252.1, +304.7 ps
+     - +28.0, +14.4, +6.2 ps
+     - +2,539.2 ps
+   * - final mix
+     - 623 (1.0%)
+     - 8,161 (13.2%)
+     - 52,929 (85.8%)
+     - +30.7, +222.2, +293.9 ps
+     - +29.5, +18.5, +10.7 ps
+     - +2,492.4 ps
+
+Hold is the same in both modes. Recovery moved 53,217 cells in its steps, of
+which 284 went back to LVT for paths under the margin and 4 for slew.
+
 Floorplan
 ---------
 

@@ -128,3 +128,13 @@ reached (taps included after the floorplan).
      - 0
      - 8,462.2
      - fifth_full_run
+   * - release run
+     - ``19d1787``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS
+     - +30.7 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 8,453.7
+     - release_run

@@ -8,88 +8,182 @@ centered two rounds back on an 8 x 31 multiply-accumulate array fed by four
 residual syndromes (64-bit stream) and the corrections (32-bit stream). It is
 implemented flat on ASAP7 at 1.0 GHz in the slow corner.
 
-<img src="runs/routed_fourth_full_run.png" width="420" alt="routed layout">
+<img src="runs/placement_release_run.png" width="480" alt="placement by unit">
 
-Routed layout of the fourth full run (routing layers M2 to M7; the fifth
-run's differs only in detail): activation SRAMs in the west band, weight SRAM
-columns either side of the array.
+Placement of the release run by unit (drawn by flow/placement_image.py; the
+M8 and M9 mesh and the routing are left out): activation SRAMs in the west
+band beside the window logic, weight SRAM columns either side of the array,
+and the requantization, decision and configuration logic in the middle of the
+array. The routed layout is in runs/release_run.rst.
+
+**Release 1.0** carries the figures of the release run, one
+`make signoff NUM_THREADS=8 CPUS=0-6 RECORD=1` on a clean checkout of commit
+`19d1787`, which rebuilt every stage from the RTL, built the hand-off views
+and ran `signoff run signoff/npd.toml --release` and the own checks. Its
+verdict is SIGNOFF PASS with nothing open (runs/release_run.rst).
 
 ## Targets and results
-
-All figures below come from the fifth full run (runs/fifth_full_run.rst): one
-`make signoff NUM_THREADS=8 CPUS=0-6 RECORD=1` on a clean checkout of commit
-`cc07cdc`, which rebuilt every stage from the RTL and ran the whole sign-off
-and the own checks. Its verdict is SIGNOFF PASS. A second whole run on the
-same database from the working tree, with the locked limits and
-runs/signoff.csv beside it, also gave SIGNOFF PASS with the lock and record
-checks included. The fourth full run, at `6bd4ff4` with the same RTL and flow,
-also passed; its figures differ by a few picoseconds because the clock tree
-stage does not repeat exactly. Earlier runs are listed in runs/index.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Round time, sustained workload | at most 780 cycles | 751 cycles | bench run `test=workload` |
 | Synthesized cells | about 49,000 (estimate) | 53,880 at 31 lanes | sign-off `size` |
-| Setup at SS, TT and FF, both modes | met | +35.0 ps worst (func, SS) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | +16.3 ps worst (FF) | sign-off `slack` |
-| Clock insertion at SS | at most 350 ps | 299.1 ps | checks/clock_tree.tcl |
-| Clock skew at SS | at most 80 ps | 51.8 ps | checks/clock_tree.tcl |
-| Clock-pin slew at TT | at most 60 ps | 37.6 ps | sign-off `clocks` |
-| Port registers from the mean clock arrival | at most 50 ps | 21.1 ps | sign-off `clocks` |
-| Static IR drop | 3% per rail | 1.00% | sign-off `ir` |
+| Die area | at most 28,905 um2 | 28,904.4 um2 (207.468 x 139.320 um) | sign-off goal `die_area_um2` |
+| Setup at SS, TT and FF, both modes | met | +30.7 ps worst (func, SS) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | met | +10.7 ps worst (FF) | sign-off `slack` |
+| Clock insertion at SS | at most 350 ps | 294.5 ps | checks/clock_tree.tcl |
+| Clock skew at SS | at most 80 ps | 46.2 ps | checks/clock_tree.tcl |
+| Clock-pin slew at TT | at most 60 ps | 36.6 ps | sign-off `clocks` |
+| Port registers from the mean clock arrival | at most 50 ps | 21.6 ps | sign-off `clocks` |
+| Static IR drop | 3% per rail | 1.01% | sign-off `ir` |
 | DRC, LVS | clean | clean (the ASAP7 LEF has no antenna rules) | sign-off `drc`, `lvs` |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.0%, LVT 13.3%, RVT 85.7% | checks/vt_share.py |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.0%, LVT 13.2%, RVT 85.8% | checks/vt_share.py |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | sign-off `coverage` |
 | Scan flush, 8 chains | every chain shifts | 7,394 flops, no mismatch | checks/scan_flush.py |
 | Four-state reset simulation | no control output unknown | passed | checks/reset_x_sim.py |
 
-Before and after Vt recovery, the flow's own extraction gives setup WNS of
-+49.5 ps and +35.0 ps at SS, and hold WNS of +8.6 ps and +16.3 ps (worst of SS,
-TT and FF), with SLVT at 1.0% in both.
+The synthesized count is 10% over the specification's estimate, which bounds
+nothing. The design is built at 31 lanes because 28 lanes, the width nearest
+the estimate, takes 831 cycles a round against the 780 that the
+specification allows (runs/lane_count.rst).
+
+Setup and hold WNS of the release run by mode and corner, from the sign-off
+timing reports (`make records`, scripts/timing_record.py):
+
+| Mode | Corner | Setup WNS | Hold WNS |
+|---|---|---|---|
+| func | SS | +30.7 ps | +29.5 ps |
+| func | TT | +222.2 ps | +18.5 ps |
+| func | FF | +293.9 ps | +10.7 ps |
+| shift | SS | +2,492.4 ps | +29.5 ps |
+| shift | TT | +2,622.2 ps | +18.5 ps |
+| shift | FF | +2,693.9 ps | +10.7 ps |
+
+The worst path of each mode, corner and side, in the timer's own lines, is
+in runs/release_timing_paths.md, and runs/release_run.rst says what would be
+tried next on each.
+
+## Vt record
+
+Timing is closed with LVT logic and an SLVT clock tree, and a recovery stage
+on the routed database then moves logic to RVT. Both points were timed by the
+sign-off command: the final database in the release run, and the database
+before recovery by `signoff run signoff/npd.toml --only timing -D
+odb=build/route_repair.odb` in the same run (`make vt-record`,
+scripts/vt_record.py). Taps, fillers and decaps are left out of the counts.
+
+| Point | Cells | SLVT | LVT | RVT |
+|---|---|---|---|---|
+| before recovery (timing closed) | 61,713 | 623 (1.0%) | 61,090 (99.0%) | 0 |
+| final mix | 61,713 | 623 (1.0%) | 8,161 (13.2%) | 52,929 (85.8%) |
+
+| Point | Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
+|---|---|---|---|---|---|---|---|
+| before recovery | func | +37.8 ps | +252.1 ps | +304.7 ps | +28.0 ps | +14.4 ps | +6.2 ps |
+| before recovery | shift | +2,539.2 ps | +2,652.1 ps | +2,704.7 ps | +28.0 ps | +14.4 ps | +6.2 ps |
+| final mix | func | +30.7 ps | +222.2 ps | +293.9 ps | +29.5 ps | +18.5 ps | +10.7 ps |
+| final mix | shift | +2,492.4 ps | +2,622.2 ps | +2,693.9 ps | +29.5 ps | +18.5 ps | +10.7 ps |
+
+Timing closed within the SLVT cap, at 1.0% SLVT. Recovery took leakage in the
+standard cells at TT from 96.1 uW to 55.1 uW (the flow's own power report), and
+the slower RVT cells on short paths raised the hold margin at FF.
+
+The 623 SLVT cells are the clock tree: the trunk, branch and leaf buffers,
+which the flow builds in SLVT to keep insertion under its limit and which
+recovery leaves alone, as it does flops and clock gates. Recovery moved
+53,217 logic cells to RVT in steps of falling slack. 284 of them went back
+to LVT because a path through them fell under the 30 ps setup margin, and
+4 more because their loads' slew came near the library limit.
+
+## Hand-off views
+
+`make views` (run by `make signoff`) writes into build/views/ the GDS, the
+abstract LEF, the netlist with and without supply ports, the SPEF, an SDC for
+each mode written by the timer, and Liberty models for func and shift at SS
+and FF, each from a session with one corner loaded. It prints the figures an
+integrator reads first from the views themselves. From the release run:
+
+| View | Figures printed from the view |
+|---|---|
+| `npd.lef` | 207.468 x 139.320 um; 185 signal pins: 68 west and 100 east on M4, 17 south on M5, none north; VDD and VSS on M9 |
+| `npd_func_SS.lib` | `clk_core` latency rise 228.0 to 284.0 ps; over the port groups, input setup -77.9 to 137.2 ps and hold 43.1 to 165.3 ps, clock to output 424.5 to 558.4 ps at 5 fF |
+| `npd_func_FF.lib` | `clk_core` latency rise 158.2 to 198.3 ps; input setup -92.2 to 61.2 ps and hold 61.9 to 132.3 ps, clock to output 264.6 to 345.5 ps |
+| `npd_shift_*.lib` | the same arcs as func, against the 2.0 ns shift budgets |
+| `npd_func.sdc`, `npd_shift.sdc` | 1,000 ps and 5,000 ps clocks, port driver BUFx4_ASAP7_75t_R on 78 inputs and 5 fF on 107 outputs, which the models leave out |
+
+The integration notes (doc/integration.rst) give the clock latency to balance
+against, the port budgets, reset, scan, the power pins and grid, the
+keep-outs and what the models leave out. No view is committed.
+
+## Repeatability
+
+Every stage repeats exactly at the pinned thread count. Two builds of the
+flow scripts of the release commit, each started from the same scan-stitched
+database in a folder of its own at eight threads, gave equal files at every
+stage from detailed placement to the GDS (`make repeat-check`: the database,
+a DEF written from it, the SDC and the reports of each stage, and the written
+netlist, SPEF, guides and GDS). The release run, built from synthesis on, gave
+the same files again, and its earlier stages equal the fifth run's. Before,
+the cts stage's `optimize_mirroring` tried cells in the order of a map keyed
+by net address and mirrored 19,250 cells in one build and 19,251 in another,
+and every later stage differed. The flow now mirrors with a pass of its own in
+a fixed order (flow/mirror.tcl), and writes the GDS without dates.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `0b19eb4`. Later RTL changes need a reason from a
 report, a review or a failing test; there have been none. The floorplan fixes
 the die at 207.468 x 139.320 um (28,904.4 um2) around a core of
-203.148 x 135.000 um, which flow/settings.mk now sets directly.
+203.148 x 135.000 um, the outline that the sign-off limits hold.
+
+## What is closed
+
+The release run passes every check of the sign-off command under the release
+bars, the goals on the round time and the die area included, and every own
+check (four-state reset simulation, scan flush over the 8 chains, clock tree
+insertion and skew, Vt shares). The outline, the Vt mix and the hand-off views
+are final, and two builds of the same commit give the same files.
 
 ## What is open
 
-signoff/pending holds one row. The locked planned size (cells = 98000) is
-twice the specification's estimate of about 49,000 cells, so the size bar does
-not hold synthesis to the specification; this is a fault of the locked limit,
-not of the design.
+signoff/pending is empty. These weaknesses are known and no check reports
+them:
 
-Weaknesses that no check reports:
-
-- Two mutants survive the sign-off draw, and `make formal` proves that
-  neither can change a word that the array uses. With bit 0 of `act_site`
-  stuck at 1 in the `next_column` select, the result of site 0 is also
-  written into the word that the result of site 1 overwrites at the next
-  edge, and the capture-order proof shows that the sequencer raises no
-  slide between the two. With `u_window.load_valid` stuck at 1, the window
-  also loads words that the original leaves alone (rows -1 and 5, and stale
-  read tags after a reset), and the load-order proof shows that no such word
-  is selected with its keep bit in a layer-2 step. Both proofs take the
-  array's result timing from a third proof on the array RTL. Two links rest
-  on other grounds: that the array reads `lane_act` only after layer-1 and
-  layer-2 steps is read from its RTL, and that the load-order proof marks
-  exactly the words that the mutant changes was checked against the mutated
-  window outside the repository. A lockstep simulation of each mutant beside
-  the original over every bench run, also outside the repository, showed no
-  output difference in any cycle.
+- Two mutants survive the sign-off draw and stay counted as survivors:
+  `u_window.load_valid` stuck at 1, and bit 0 of `act_site` stuck at 1 in the
+  row-1 `next_column` select. `make mutant-lockstep` simulates each, patched
+  into a copy of the RTL, beside the original over the 12 bench runs from
+  all-zero and all-one power-up states, and no output differs in 1,980,544
+  cycles, although both change window words. `make mutant-marks` proves that
+  the load-order proof marks exactly the window words that the load_valid
+  mutant last wrote from another source, and that all other window state is
+  equal. `make formal` proves that the sequencer raises no slide between the
+  two captures that the act_site mutant merges, and that no word that the
+  load_valid mutant changes is selected with its keep bit in a layer-2 step.
+  `make mutants-planted` shows the lockstep and marks checks failing on
+  planted inputs. The lockstep covers only the bench's stimulus at 31 lanes,
+  and that the array reads `lane_act` only after layer-1 and layer-2 steps
+  rests on reading its RTL.
 - The RTL check proves 22,941 of 23,546 compare points; 605 in the array's
   multipliers rest on its random runs.
-- The hold margin at FF is 16.3 ps at sign-off (10.9 ps in the fourth run).
+- The placement has no fences. The requantization, decision, configuration
+  and sequencer logic lie in the middle of the array, not in the east band of
+  the specification's first floorplan; timing closes with them there.
+- Hold margin at FF is 10.7 ps at sign-off. The worst hold paths are scan
+  hops from one flop's QN straight to the next one's SI.
+- The SRAM macros have typical-only timing views (derated by 10%) and empty
+  layouts, so their timing, power and IR figures are estimates.
+- The ASAP7 LEF has no antenna rules, so antennas are checked and none are
+  repaired.
 
 ## Building and testing
 
 The project needs these installed tools: `signoff` (the sign-off command,
 which is the project's sign-off), OpenROAD, Yosys with read_slang, OpenSTA,
-Verilator, Icarus Verilog, KLayout, and Python 3 with numpy and pytest. The
-ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`.
+Verilator, Icarus Verilog, SBY with Z3, KLayout, and Python 3 with numpy and
+pytest. The ASAP7 platform is read where it lies under
+`$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -99,18 +193,25 @@ It runs the model's tests, checks that the generated bench cases are current,
 checks that the resets of the reset_packet run land on every cycle within 3 of
 the stream clear after a flush (tests/check_flush_sweep.py, `make
 flush-sweep`, which finds the clear by a monitor 746 cycles after the record
-of the first flush pass on the frozen RTL), runs `signoff run signoff/npd.toml
---only lock,design,bench,coverage,mutants`, and in parallel the flow from
-synthesis through detailed placement with its checks (constraints that match
-nothing, unconstrained endpoints, macro legality, supply connections, the
-floorplan and scan targets) and `signoff run --early` on the placed database.
+of the first flush pass on the frozen RTL), runs the surviving mutants' own
+checks (`make mutants-own`), runs `signoff run signoff/npd.toml --only
+lock,design,bench,coverage,mutants`, and in parallel the flow from synthesis
+through detailed placement with its checks (constraints that match nothing,
+unconstrained endpoints, macro legality, supply connections, the floorplan and
+scan targets) and `signoff run --early` on the placed database.
+
+`make signoff` rebuilds every stage, builds the views, runs `signoff run
+signoff/npd.toml --release`, the own checks (four-state reset simulation,
+scan flush, clock tree, Vt shares), the Vt record and the run records
+(placement picture, worst paths). It takes about 2.2 hours on eight threads
+and runs outside CI; `RECORD=1` first writes the run's figures to
+runs/signoff.csv in a sign-off run of its own, since a release run compares
+with the record and cannot write it. Every stage writes its database under `build/` and reruns
+only when the content of its inputs changes. `make repeat-check
+OTHER=folder` compares the build with another one stage by stage.
 
 Other targets: `make formal` (the capture-order proof, about 13 minutes, the
 load-order and array-timing proofs, seconds each, and the array's unit
 testbench; outside CI), `make synth`, `make place`, `make route`, `make final`
-(GDS), `make views` (hand-off views), `make bench` (the bench on Verilator at
-31 and 28 lanes), `make check-floorplan`, and `make signoff`, which rebuilds
-every stage and runs the whole `signoff run signoff/npd.toml` and the own
-checks (about 1.6 hours on eight threads, outside CI; `RECORD=1` writes the
-run's figures to runs/signoff.csv). Every stage writes its database under
-`build/` and reruns only when the content of its inputs changes.
+(GDS), `make views`, `make records`, `make vt-record`, `make bench` (the
+bench on Verilator at 31 and 28 lanes) and `make check-floorplan`.
