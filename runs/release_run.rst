@@ -11,13 +11,13 @@ empty build folder and the locked limits beside the checkout:
 It rebuilt every stage from the RTL, built the hand-off views, wrote
 runs/signoff.csv in a sign-off run of its own (``--record``), ran ``signoff
 run signoff/npd.toml --release`` against it, and then the own checks, the Vt
-record and the run records. It took about 2 hours 20 minutes. The release run's last lines:
+record and the run records. It took 6,438 s (1 hour 47 minutes). The release run's last lines:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 728 s
-   PASS  mutants      2 of 2 items passed, 756 s
-   PASS  rtl          7 of 7 items passed, 935 s
+   PASS  drc          3 of 3 items passed, 691 s
+   PASS  mutants      2 of 2 items passed, 708 s
+   PASS  rtl          7 of 7 items passed, 912 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -49,7 +49,8 @@ a run of your own``). ``make signoff`` now records in a run of its own first.
 The same clone then ran ``make signoff RECORD=1`` again at ``19d1787``. Every
 stage was current, and the record run, the release run and the rest passed in
 2,608 s with the figures below. The fresh clone of ``19d1787`` gave the same
-files at every stage as that clone (``make repeat-check``: 68 files).
+files at every stage as that clone (``make repeat-check``: 69 files, the
+placement picture included), and the same views, the SPEF's date line aside.
 
 .. image:: routed_release_run.png
    :width: 640

@@ -203,12 +203,13 @@ scan targets) and `signoff run --early` on the placed database.
 `make signoff` rebuilds every stage, builds the views, runs `signoff run
 signoff/npd.toml --release`, the own checks (four-state reset simulation,
 scan flush, clock tree, Vt shares), the Vt record and the run records
-(placement picture, worst paths). It takes about 2.2 hours on eight threads
-and runs outside CI; `RECORD=1` first writes the run's figures to
-runs/signoff.csv in a sign-off run of its own, since a release run compares
-with the record and cannot write it. Every stage writes its database under `build/` and reruns
-only when the content of its inputs changes. `make repeat-check
-OTHER=folder` compares the build with another one stage by stage.
+(placement picture, worst paths). It takes about 1.8 hours on eight threads
+(6,438 s in the release run) and runs outside CI. `RECORD=1` first writes the
+run's figures to runs/signoff.csv in a sign-off run of its own, since a
+release run compares with the record and cannot write it. Every stage writes
+its database under `build/` and reruns only when the content of its inputs
+changes. `make repeat-check OTHER=folder` compares the build with another one
+stage by stage.
 
 Other targets: `make formal` (the capture-order proof, about 13 minutes, the
 load-order and array-timing proofs, seconds each, and the array's unit
