@@ -248,11 +248,12 @@ early: $(BUILD)/detail_place.odb
 	signoff run signoff/npd.toml --early $(BUILD)/detail_place.odb --out $(BUILD)/signoff/early
 
 # continuous integration: function checks beside the flow through placement
-ci-function: test
+ci-function: test eco1-function
 
-ci-flow: ci-place check-floorplan early
+ci-flow: ci-place check-floorplan early eco1-early
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
 
 include flow/records.mk
+include eco/eco1/eco1.mk

@@ -27,9 +27,11 @@ OP_SEND = 0x20
 OP_WAIT = 0x21
 OP_IDLE = 0x22
 OP_SEND_BOUND = 0x23
+OP_RELOAD = 0x24
 OP_RESET = 0x30
 OP_RESET_RECORD = 0x31
 OP_RESET_RANDOM = 0x32
+OP_SCAN = 0x33
 OP_READY = 0x40
 OP_FIGURE = 0x50
 OP_START = 0xA5
@@ -110,6 +112,26 @@ class Case:
         self.model.push(beats)
         self.commands.append(command(OP_SEND, first, first + count))
 
+    def send_cut(self, span, count):
+        # the first beats of a WEIGHT packet that the model already holds, so a partial write changes nothing
+        first, last = span
+        assert 0 < count <= last - first
+        self.check_kept(span)
+        self.commands.append(command(OP_SEND, first, first + count))
+
+    def reload(self, span, limit):
+        # sent only when the bench saw the chains shift, and equal to the words that the model holds
+        first, last = span
+        self.check_kept(span)
+        self.commands.append(command(OP_RELOAD, first, last, limit))
+
+    def check_kept(self, span):
+        first, last = span
+        model = NpdModel(self.lanes)
+        model.memory = list(self.model.memory)
+        model.push(self.inputs[first:last])
+        assert model.packet is None and model.memory == self.model.memory, "weights differ from the model's"
+
     # control
 
     def ready(self, res, cor, gaps):
@@ -134,6 +156,10 @@ class Case:
 
     def reset_random(self, window, shortest=4, longest=12):
         self.commands.append(command(OP_RESET_RANDOM, window, shortest, longest))
+
+    def scan(self, length, delay=0, reset_length=4):
+        # scan_en high for length edges from delay edges on, then a reset from the next edge
+        self.commands.append(command(OP_SCAN, length, delay, reset_length))
 
     def figure(self):
         self.commands.append(command(OP_FIGURE, 1))
@@ -365,7 +391,7 @@ def stalls(lanes):
     return case
 
 
-def reset_packet(lanes):
+def reset_packet(lanes, scan_bursts=False):
     case = Case("reset_packet", lanes)
     rng = random.Random(303)
     config = tuned_config(lanes, 303, random_rounds(rng, 8))
@@ -412,6 +438,38 @@ def reset_packet(lanes):
         if offset:
             case.idle(offset)
         case.reset(4)
+
+    # scan bursts, each followed by a reset and new registers, with the weights sent again only where the
+    # bench sees the chains shift. The first four cut a WEIGHT packet right after the last beat of each
+    # quarter in turn, so the write to that quarter's macro is due while scan_en is high. The words are
+    # layer-2 steps, because a layer-3 word leaves three quarters at zero. The last burst stops a pass and
+    # outlasts a whole chain, so a netlist with chains shifts random data into every flop
+    # (Release 1.1 bench only, in tests/cases/eco1)
+    if scan_bursts:
+        scan = random.Random(323)
+        weights = (preamble[0], registers[0])
+        packet_beats = len(weight_packet(0, 0))
+        per_grid = words_per_grid(lanes)
+        steps = [g * per_grid + 1 + s for g in range(2) for s in range(npd.layer2_steps(lanes))]
+        for burst in range(5):
+            case.segment()
+            if burst:
+                case.reload(weights, HOLD_LIMIT)
+            case.resend(registers, HOLD_LIMIT)
+            case.send(round_beats(random_rounds(scan, 3, 0.15)) + flush_packet())
+            case.wait()
+            if burst < 4:
+                first = weights[0] + packet_beats * scan.choice(steps)
+                case.send_cut((first, first + packet_beats), 1 + 4 * (burst + 1))
+                case.scan(scan.randrange(16, 80))
+            else:
+                case.send(round_beats(random_rounds(scan, 3, 0.15)))
+                case.scan(1100, scan.randrange(20, 600))
+        case.segment()
+        case.reload(weights, HOLD_LIMIT)
+        case.resend(registers, HOLD_LIMIT)
+        case.send(round_beats(random_rounds(scan, 4, 0.15)) + flush_packet())
+        case.wait()
 
     case.segment()
     case.resend(preamble, HOLD_LIMIT)
@@ -777,6 +835,10 @@ BUILDERS = {
 }
 
 
+# Release 1.1 adds scan bursts to the reset_packet run of its own bench
+ECO1_TESTS = {"reset_packet": lambda lanes: reset_packet(lanes, scan_bursts=True)}
+
+
 def build(name, lanes):
     return BUILDERS[name](lanes)
 
@@ -791,6 +853,26 @@ def design_lanes():
 
 def folder_for(lanes):
     return ROOT / "tests" / "cases" / ("" if lanes == design_lanes() else f"lanes{lanes}")
+
+
+def emit(case, folder, name, check):
+    """Writes a case, or with check lists the files that differ from a fresh build."""
+    stale = []
+    if check:
+        scratch = folder / f".check_{name}"
+        scratch.mkdir(exist_ok=True)
+        case.write(scratch)
+        for fresh in sorted(scratch.iterdir()):
+            kept = folder / fresh.name
+            if not kept.exists() or kept.read_text() != fresh.read_text():
+                stale.append(str(kept.relative_to(ROOT)))
+            fresh.unlink()
+        scratch.rmdir()
+    else:
+        case.write(folder)
+    print(f"{folder.relative_to(ROOT)} lanes {case.lanes} {name}: {len(case.inputs)} input beats,"
+          f" {len(case.res) // 2} records, {len(case.segments)} segments")
+    return stale
 
 
 def main():
@@ -814,21 +896,13 @@ def main():
         folder = folder_for(lanes)
         folder.mkdir(parents=True, exist_ok=True)
         for name in TESTS:
-            case = build(name, lanes)
-            if args.check:
-                scratch = folder / f".check_{name}"
-                scratch.mkdir(exist_ok=True)
-                case.write(scratch)
-                for fresh in sorted(scratch.iterdir()):
-                    kept = folder / fresh.name
-                    if not kept.exists() or kept.read_text() != fresh.read_text():
-                        stale.append(str(kept.relative_to(ROOT)))
-                    fresh.unlink()
-                scratch.rmdir()
-            else:
-                case.write(folder)
-            print(f"lanes {lanes} {name}: {len(case.inputs)} input beats, {len(case.res) // 2} records,"
-                  f" {len(case.segments)} segments")
+            stale += emit(build(name, lanes), folder, name, args.check)
+        if lanes == design_lanes():
+            folder = ROOT / "tests" / "cases" / "eco1"
+            folder.mkdir(parents=True, exist_ok=True)
+            for name, builder in ECO1_TESTS.items():
+                case = builder(lanes)
+                stale += emit(case, folder, name, args.check)
     if stale:
         print("stale or missing: " + " ".join(stale))
         return 1

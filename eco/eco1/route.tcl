@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $eco/eco1_place.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(ROUTING_SIGNAL_LAYERS) -clock $::env(ROUTING_CLOCK_LAYERS)
+read_guides $eco/eco1_place.guide
+
+# Only the nets that the edit and the repair changed lose their wires. The
+# router keeps every other wire of Release 1.0.
+set source [open $eco/eco1_touched.txt]
+set touched [split [string trim [read $source]] \n]
+close $source
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 210 "touched net $name is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco1: [llength $touched] nets routed again"
+
+detailed_route \
+  -droute_end_iter $::env(DRT_END_ITERATION) \
+  -output_drc $eco/reports/eco1_route_drc.rpt \
+  -verbose 1
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  write_db $eco/eco1_route_failed.odb
+  utl::error FLW 211 "$violations routing violations left, see reports/eco1_route_drc.rpt"
+}
+set antenna_violations [check_antennas -report_file $eco/reports/eco1_route_antennas.txt]
+if {$antenna_violations > 0} {
+  utl::error FLW 212 "$antenna_violations antenna violations after the ECO route"
+}
+
+write_db $eco/eco1_route.odb

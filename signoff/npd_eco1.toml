@@ -1,0 +1,51 @@
+include = "signoff/npd.limits.toml"
+name = "npd_eco1"
+design = "build/eco1/src/design.json"
+patience = 4
+
+# Release 1.1: the scan-shift ECO on the Release 1.0 layout. make eco1-src
+# writes the patched copy that the design names.
+[vars]
+odb = "build/eco1/final.odb"
+
+[files]
+synth = "build/eco1/synth/npd.v"
+odb = "$odb"
+gds = "build/eco1/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/eco1/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco1/src/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]", "res_data[47]"]
+reason = "bits 47:41 of both residual beats are specified as 0 (Sphalerite-NPD interface, Output records)"
+
+[frozen]
+start = "build/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*"]
+reason = "fill is removed from the windows beside the macro pins and around each repair site, so that the new cells have room, and the windows are filled again under new names"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
