@@ -149,6 +149,15 @@ signoff:
 	$(if $(filter build,$(BUILD)),,$(error signoff/npd.toml reads build/, run make signoff with BUILD=build))
 	$(MAKE) --no-print-directory final
 	@status=0; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-release-1.0 signoff-release-1.1 || status=1; \
+	exit $$status
+
+# Release 1.0 and the ECO of Release 1.1 are signed off side by side, the
+# ECO on CPUs of its own (ECO1_CPUS), since its stages start from the
+# Release 1.0 database and nothing else.
+.PHONY: signoff-release-1.0 signoff-release-1.1
+signoff-release-1.0:
+	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -156,11 +165,21 @@ signoff:
 	$(MAKE) --no-print-directory records || status=1; \
 	exit $$status
 
+signoff-release-1.1:
+	@status=0; \
+	$(MAKE) --no-print-directory eco1 CPUS=$(ECO1_CPUS) || exit 1; \
+	$(MAKE) --no-print-directory eco1-views CPUS=$(ECO1_CPUS) || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff-run CPUS=$(ECO1_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -k eco1-own-checks CPUS=$(ECO1_CPUS) || status=1; \
+	$(MAKE) --no-print-directory eco1-records CPUS=$(ECO1_CPUS) || status=1; \
+	exit $$status
+
 # The release bars leave nothing open and hold the figures to
 # runs/signoff.csv, which a release cannot write. RECORD=1 writes it first, in
 # a whole run of its own on the same build.
 signoff-run:
-	$(if $(RECORD),$(PIN_CPUS) signoff run signoff/npd.toml --record --out $(BUILD)/signoff/record -j $(SIGNOFF_JOBS))
+	@mkdir -p $(BUILD)/signoff
+	$(if $(RECORD),$(PIN_CPUS) flock $(BUILD)/signoff/record.lock signoff run signoff/npd.toml --record --out $(BUILD)/signoff/record -j $(SIGNOFF_JOBS))
 	$(PIN_CPUS) signoff run signoff/npd.toml --release --out $(BUILD)/signoff/npd -j $(SIGNOFF_JOBS)
 
 # Vt record: the database before recovery timed by the sign-off command

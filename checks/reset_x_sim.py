@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: python3 checks/reset_x_sim.py [--seed N] [--replace SOURCE COPY]"""
+"""Usage: python3 checks/reset_x_sim.py [--seed N] [--replace SOURCE COPY] [--work FOLDER]"""
 
 import argparse
 import glob
@@ -30,7 +30,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the simulation")
     parser.add_argument("--replace", nargs=2, action="append", default=[], metavar=("SOURCE", "COPY"),
                         help="simulate COPY in place of the RTL file SOURCE")
+    parser.add_argument("--work", default=BUILD, help=f"folder for the build and logs, default {BUILD}")
     args = parser.parse_args()
+    work = args.work
 
     if not os.path.isfile("rtl/npd.sv"):
         fail("run from the repository root")
@@ -50,13 +52,13 @@ def main():
         if not os.path.isfile(source):
             fail(f"{source} not found")
 
-    os.makedirs(BUILD, exist_ok=True)
-    image = os.path.join(BUILD, "reset_x.vvp")
+    os.makedirs(work, exist_ok=True)
+    image = os.path.join(work, "reset_x.vvp")
     if os.path.exists(image):
         os.remove(image)
 
     # compile
-    compile_log = os.path.join(BUILD, "compile.log")
+    compile_log = os.path.join(work, "compile.log")
     with open(compile_log, "w") as log:
         result = subprocess.run(pinned(["iverilog", "-g2012", "-s", TOP, "-o", image] + sources),
                                 stdout=log, stderr=subprocess.STDOUT)
@@ -66,7 +68,7 @@ def main():
         fail(f"compile error, see {compile_log}")
 
     # simulate
-    sim_log = os.path.join(BUILD, "sim.log")
+    sim_log = os.path.join(work, "sim.log")
     try:
         with open(sim_log, "w") as log:
             result = subprocess.run(pinned(["vvp", "-n", image, f"+seed={args.seed}"]),

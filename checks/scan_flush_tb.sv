@@ -44,6 +44,11 @@ module scan_flush_tb;
   int edges;
   int failed;
 
+  // SRAM probes, only with +idle_memories
+  bit idle_memories;
+  int idle_failures;
+  event report_memories;
+
   // After edge e the last flop of a chain of n holds the bit presented
   // before edge e - n + 1, and nothing known before that.
   task automatic check(input int edge_index);
@@ -75,6 +80,8 @@ module scan_flush_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    idle_memories = $test$plusargs("idle_memories");
+    idle_failures = 0;
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), value)
@@ -109,6 +116,10 @@ module scan_flush_tb;
     end
     @(negedge clk);
     check(edges - 1);
+    if (idle_memories) begin
+      -> report_memories;
+      #1;
+    end
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -116,6 +127,7 @@ module scan_flush_tb;
                chain, length[chain], compared[chain], errors[chain]);
       if (errors[chain] != 0) failed++;
     end
+    if (idle_failures != 0) failed++;
     if (failed == 0) begin
       $display("SCAN FLUSH PASS");
     end else begin
@@ -151,4 +163,56 @@ module SDFHx4_delayed_q (output QN, input D, input SE, input SI, input CLK);
   wire state;
   SDFHx4_ASAP7_75t_R flop (.QN(state), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
   assign #0.02 QN = state;
+endmodule
+
+// The simulation netlist renames the SRAM macros to these wrappers when the
+// memories are checked. A probe counts the clock edges at which ce_in or
+// we_in is not 0, unknown included.
+module scan_flush_idle_probe (input clk, input ce_in, input we_in);
+  localparam int ERROR_LIMIT = 5;
+  int samples = 0;
+  int ce_active = 0;
+  int we_active = 0;
+
+  always @(clk) begin
+    if (scan_flush_tb.idle_memories && $time > 0) begin
+      samples++;
+      if (ce_in !== 1'b0) ce_active++;
+      if (we_in !== 1'b0) we_active++;
+      if ((ce_in !== 1'b0 || we_in !== 1'b0) && ce_active + we_active <= ERROR_LIMIT) begin
+        $display("FAIL memory %m: ce_in %b, we_in %b with clock %b at %0.1f ns",
+                 ce_in, we_in, clk, $realtime);
+      end
+    end
+  end
+
+  always @(scan_flush_tb.report_memories) begin
+    $display("memory %m: %0d samples, %0d with ce_in not 0, %0d with we_in not 0",
+             samples, ce_active, we_active);
+    if (ce_active + we_active != 0 || samples == 0) scan_flush_tb.idle_failures++;
+  end
+endmodule
+
+module fakeram7_64x256_probe (
+  output [255:0] rd_out,
+  input  [5:0]   addr_in,
+  input          we_in,
+  input  [255:0] wd_in,
+  input          clk,
+  input          ce_in
+);
+  fakeram7_64x256 memory (.rd_out(rd_out), .addr_in(addr_in), .we_in(we_in), .wd_in(wd_in), .clk(clk), .ce_in(ce_in));
+  scan_flush_idle_probe probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+endmodule
+
+module fakeram7_256x32_probe (
+  output [31:0] rd_out,
+  input  [7:0]  addr_in,
+  input         we_in,
+  input  [31:0] wd_in,
+  input         clk,
+  input         ce_in
+);
+  fakeram7_256x32 memory (.rd_out(rd_out), .addr_in(addr_in), .we_in(we_in), .wd_in(wd_in), .clk(clk), .ce_in(ce_in));
+  scan_flush_idle_probe probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
 endmodule

@@ -146,3 +146,75 @@ yet. Figures come from the runs recorded under runs/.
 
 Later changes to the architecture are reviewed the same way and added to this
 table.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the released layout by an ECO so that a scan shift no
+longer selects the memories and ``scan_en`` is timed in mode shift. Its plan
+was reviewed the same way, and findings E1 to E5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Synthesis flattens the design and maps it in one timing-driven pass,
+       so a resynthesis of the patched RTL gives the multipliers another
+       structure than the layout that the ECO keeps. Equivalence then has
+       undecided points, which fail it.
+     - high
+     - The synthesized netlist of Release 1.1 is that of Release 1.0 with the
+       ECO's own netlist edit (eco/eco1/gates.tcl on both), and the rtl check
+       proves the layout against the patched RTL.
+     - equiv and rtl at npd_eco1 in the Release 1.1 release run
+   * - E2
+     - Capture runs with ``scan_en`` at 0, so the weight write enable and the
+       window's memory enables come from the loaded pattern, and about half
+       of all random patterns write a weight word.
+     - high
+     - The ATPG cell constraints (npd_atpg_constraints.txt beside the SCANDEF)
+       load 0 into the flops that select a memory. The integration notes keep
+       the rule that the weights are loaded again after any pattern set that
+       does not obey them.
+     - checks/scan_capture.py: a capture cycle from loads that obey the
+       constraints selects no macro, and a load that breaks them writes one
+   * - E3
+     - The flow's reader of mode shift holds the test enable of every clock
+       gate at 0, so an ECO stage or views built on it never see the
+       ``scan_en`` clock-gating checks, and the written shift SDC and models
+       carry no ``scan_en`` arc.
+     - high
+     - The ECO stages and the Release 1.1 views read the constraints through
+       a reader of their own that holds nothing.
+     - the written shift SDC has no case analysis on a clock gate, the shift
+       models have ``scan_en`` arcs, and sign-off shift slack includes the
+       clock-gating checks
+   * - E4
+     - In the filled layout of Release 1.0 there is no free site for a gate
+       or a buffer, and the new ``scan_en`` paths must meet the macros' 50 ps
+       hold and the 8 ps uncertainty at FF, which the hold buffers upstream
+       of the enables do not help.
+     - high
+     - Fill is cleared in windows beside the macro pins and around each
+       repair site and put back at the end. Repair uses new buffers and
+       same-footprint swaps only, and the hold at the macro pins is taken
+       from the reports of the ECO stage.
+     - frozen at npd_eco1 with no Release 1.0 cell moved or resized, and hold
+       met at FF in both modes
+   * - E5
+     - Every check holds ``scan_en`` at 0, so a gate wired as ``ce ||
+       scan_en`` equals the RTL there and selects every macro in every shift
+       cycle, and a mutant that removes the gate survives.
+     - high
+     - The gate-level scan flush checks ``ce_in`` and ``we_in`` at all 8
+       macros in every shift cycle from random states. The reset_packet run
+       of the Release 1.1 bench shifts between packets and checks that the
+       weights survive. A fault that removes a gate must be caught.
+     - scan flush with ``--idle-memories`` on both databases (failing on
+       Release 1.0), the reset_packet run, and the faults check at npd_eco1

@@ -15,6 +15,14 @@ run whose database the hand-off views are built from. Figures that follow from
 the committed settings, such as the outline, layers, pin slots and grid
 pitches, hold for every build.
 
+Release 1.1 is an ECO on the Release 1.0 layout that changes scan alone.
+``scan_en`` now keeps the eight SRAM macros deselected while the chains shift,
+and it is timed as an input in mode shift (Scan). Its sign-off holds the pins,
+the outline, the placement and the clock tree to those of Release 1.0, and
+Release 1.0 stays buildable as released. These notes hold for both releases
+except where one is named, and their figures are those of the Release 1.0
+release run unless they are marked as Release 1.1.
+
 Ports
 -----
 
@@ -151,7 +159,7 @@ port.
      - output 2.0 ns
    * - ``scan_en``
      - held at 0
-     - held at 1
+     - held at 1 in Release 1.0, input 2.0 ns in Release 1.1
 
 A neighbour that drives an input must fit its clock-to-output, its wire to the
 pin and the lag of its clock behind the block's mean arrival within the input
@@ -284,7 +292,10 @@ Sign-off lists the worst path at each endpoint only, and no path from
 hold slack is at least the block's worst hold slack of 10.7 ps in the release
 run. In mode shift the same arcs meet the 2.0 ns budgets with at least
 2,492.4 ps of setup slack at SS, and the hold slacks are those of mode func.
-The shift models carry the same arcs as the func models.
+In Release 1.0 the shift models carry the same arcs as the func models. The
+shift models of Release 1.1 also carry setup and hold arcs for ``scan_en``,
+whose budget and slack are given under Scan. The func models have no
+``scan_en`` arc, since it is held at 0 in mode func.
 
 The models and sign-off see the same arcs in different frames. A model figure
 is measured from the ``clk_core`` pin, without the port budgets, the derates
@@ -337,8 +348,9 @@ shift or site mask mixes two centers. The procedure is as follows.
 
 A full configuration takes 18 WEIGHT packets of 17 beats and at most 46
 REGISTER packets of 2 beats, about 400 beats in all. Weight words survive a
-reset but not a scan test (Scan). Registers must be written again after each
-reset.
+reset. In Release 1.1 they also survive a scan test whose patterns obey the
+ATPG cell constraints, while in Release 1.0 any scan test can overwrite them
+(Scan). Registers must be written again after each reset.
 
 Throughput and latency
 ----------------------
@@ -392,7 +404,9 @@ The block has full scan in 8 chains. Chain ``k`` runs from ``scan_in[k]`` to
 scan flop, and the chains are stitched by location after global placement, so
 their order changes with every layout. The flow records the order of each
 build in ``scan_chains.txt`` in its build folder (chain, position, instance and
-inversion), and the same order can be traced in the final netlist.
+inversion), and the same order can be traced in the final netlist. The ECO of
+Release 1.1 keeps the chains of Release 1.0 and hands their order over as a
+SCANDEF (Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -416,24 +430,74 @@ longest chain takes 925 cycles, or 4.625 us. Capture runs with ``scan_en`` at 0
 and is timed as mode func.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of each of
-the 17 clock gates, which it holds open during shift. It is held at 0 in mode
-func and at 1 in mode shift, so it has no timing arc in the models and no path
-at sign-off. The chip must switch it with enough time before the next
-``clk_core`` edge reaches the block, and the block gives no figure for its
-delay.
+the 17 clock gates, which it holds open during shift. In Release 1.1 it also
+deselects the memories. The ``ce_in`` and ``we_in`` pins of each macro are
+driven through an AND gate whose other input is ``scan_en`` inverted, and the
+gate is the last cell before the pin (``eco1_ce_in_gate_K`` and
+``eco1_we_in_gate_K`` behind the inverter ``eco1_scan_n_K``, for K = 0 to 7).
+While ``scan_en`` is 1 no macro is selected, so a shift neither reads nor
+writes the memories and they draw no access power. The macro model of the
+project keeps ``rd_out`` while ``ce_in`` is 0, so in simulation the read data
+hold through a shift. With ``scan_en`` at 0 the block works as in Release 1.0.
+
+In Release 1.1 ``scan_en`` is held at 0 by case analysis in mode func only.
+In mode shift it is an input with the shift port budget, from 0 to 2.0 ns of
+the 5.0 ns period, counted from the mean clock arrival like every other port
+(Port timing). It is timed to the SE pins of the 7,394 scan flops, to the test
+enables of the 17 clock gates (clock-gating setup and hold) and to the 8
+inverters of the memory gates. Because it is timed against the shift period
+only, it must change no later than one shift period before the ``clk_core``
+edge that uses it, and launch-off-shift at speed is not supported. Its buffer
+tree is slow, with an insertion delay of about
+FIGURE(scan_en insertion at SS) at SS. In the Release 1.1 release run the
+worst ``scan_en`` slack in mode shift is FIGURE(scan_en setup slack SS) for
+setup at SS and FIGURE(scan_en hold slack FF) for hold at FF.
+
+In Release 1.0 ``scan_en`` is held at 0 in mode func and at 1 in mode shift,
+so it has no timing arc in the models and no path at sign-off. The chip must
+switch it with enough time before the next ``clk_core`` edge reaches the
+block, and Release 1.0 gives no figure for its delay.
 
 With the test enables held at 1, OpenSTA passes no clock edge through the
-gates, and the registers behind them would go untimed in mode shift. The flow
-therefore holds the SE pins of the 17 clock gates at 0 in its own timing of
-mode shift, which keeps the same arcs from CLK to GCLK, and the written
-``npd_shift.sdc`` keeps those lines. Sign-off reads the mode's constraints
-without them and times the gated registers itself. A chip timer that reads
-``npd_shift.sdc`` needs the same lines.
+gates, and the registers behind them would go untimed in mode shift. The
+Release 1.0 flow therefore holds the SE pins of the 17 clock gates at 0 in its
+own timing of mode shift, which keeps the same arcs from CLK to GCLK, and its
+written ``npd_shift.sdc`` keeps those lines. Sign-off reads the mode's
+constraints without them and times the gated registers itself. A chip timer
+that reads the Release 1.0 ``npd_shift.sdc`` needs the same lines. The ECO
+stages and views of Release 1.1 read the constraints through a reader of their
+own (``eco1_read_mode`` in ``eco/eco1/common.tcl``) that holds nothing. The
+Release 1.1 ``npd_shift.sdc`` therefore has no case analysis on ``scan_en`` or
+on any clock gate pin, and the clock reaches the gated registers through the
+gates.
 
-The SRAMs are not in a chain. Their chip enables and write enables are driven
-from scan flops, and ``scan_en`` does not block them, so shift and capture can
-write the weight and activation memories. The weight words must be loaded
-again after any scan test. The block comes with no test patterns.
+The SRAMs are not in a chain. Capture runs with ``scan_en`` at 0, so in
+Release 1.1 as well a capture cycle can write a memory from the scan-loaded
+state of the flops that drive its enables. These are 10 flops, listed with
+their chain positions in ``npd_atpg_constraints.txt`` (Hand-off views):
+
+- ``u_ingress.w_we``, the weight write enable
+- ``iss_valid``, into which synthesis merged the sequencer's weight read
+  enable
+- the ``ce`` and ``we`` registers of the four activation memories
+  (``u_window.g_ring[m].u_ram.ce`` and ``.we`` in the netlist, m = 0 to 3)
+
+Patterns that load 0 into all 10 select no macro at a capture edge and write
+no memory. After any scan test whose patterns do not obey these constraints,
+the weights must be loaded again. The activation memories need no reload,
+because ring words of rounds before the first round of a stream read as zero
+(Reset, interface document). In Release 1.0 ``scan_en`` does not reach the
+memory enables, so shift and capture can both write the weight and activation
+memories, and the weights must be loaded again after any scan test. Neither
+release comes with ATPG patterns.
+
+Two checks of the project cover the gating on the Release 1.1 database. The
+scan flush checks the SCANDEF order against the chains traced in the
+database, shifts random states through every chain (3 seeds), and requires
+``ce_in`` and ``we_in`` at 0 at all 8 macros at every shift edge. The capture
+check loads patterns that obey the constraints and requires that no macro is
+selected at the capture edge, and it loads one pattern with ``u_ingress.w_we``
+at 1 and requires that a weight word is written.
 
 Physical integration
 --------------------
@@ -592,7 +656,8 @@ The Liberty models leave out the following:
 
 - the port budgets, derates, clock uncertainty, port driver and port load, as
   described under Port timing
-- any arc for ``scan_en``, which is held constant in both modes
+- any arc for ``scan_en`` in the func models, where it is held at 0, and in
+  the shift models of Release 1.0, where it is held at 1
 - supply pins as such, since ``VDD`` and ``VSS`` appear as plain input pins
   without ``pg_pin`` groups
 - any dependence of the clock latency or of the setup and hold figures on the
@@ -602,6 +667,35 @@ The Liberty models leave out the following:
 
 No port arc passes through an SRAM, so the port arcs do not rest on the
 typical-only SRAM views, but internal slack through the SRAMs is an estimate.
+
+``make eco1-views`` builds the views of Release 1.1 in the same way from the
+final database of the ECO into ``eco1/views`` in the build folder, and
+``make signoff`` builds them as well. The set is that of Release 1.0 with two
+additions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - Corners, modes
+     - Content and origin
+   * - ``npd.scandef``
+     - none
+     - the chain order as the SCANCHAINS section of a DEF, written from the
+       final database by ``scripts/write_scandef.py``. Each chain runs from
+       ``START PIN scan_in[k]`` to ``STOP PIN scan_out[k]`` and lists its
+       flops as ``ORDERED`` elements ``( IN SI ) ( OUT QN )``. Every chain is
+       a separate partition, so that no tool moves a flop to another chain.
+   * - ``npd_atpg_constraints.txt``
+     - none
+     - the ATPG cell constraints (Scan), written from the final database by
+       ``scripts/atpg_constraints.py``. Below its comment lines, each row
+       gives a flop's instance, its chain, its position counted from
+       ``scan_in``, the inversions from ``scan_in`` to its QN pin, the value
+       that it must hold (0), the level at QN, and the bit to present at
+       ``scan_in``, which must be applied as many shift edges before the
+       last edge of the load as the position gives.
 
 Open weaknesses
 ---------------
@@ -619,8 +713,14 @@ Open weaknesses
   between the south edge and the ends of the supply stripes. A chip strap that
   joins a pin from outside crosses that obstruction, although the layout holds
   no other shape there.
-- Scan shift writes the SRAMs, ``scan_en`` is untimed, the chain order is not
-  among the hand-off views, and no test patterns exist.
+- No ATPG patterns are handed over, only the SCANDEF and the ATPG cell
+  constraints.
+- The layout holds 8,388 hold buffers (13.6% of the cells), most of them on
+  scan hops that cross leaf buffers of the clock tree. The HB delay cells of the kit are
+  barred by the don't-use list of the flow, so hold repair uses BUFx2
+  buffers.
+- The layout has no spare cells, so a later change cannot be made in metal
+  alone.
 - The SRAM macros are empty in the GDS and typical-only in timing and power, so
   chip DRC and LVS treat them as black boxes and their timing, power and IR
   figures are estimates.

@@ -38,7 +38,12 @@ would drop or repeat a beat after a stall.
 The scan ports carry the eight scan chains that are stitched after placement.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unused. ``scan_en`` is
 held at 0 in functional operation and also drives the test enable of every
-clock gate.
+clock gate. In Release 1.1 ``scan_en`` at 1 also deselects the weight and
+activation memories, so no memory is read or written during a shift. Capture
+runs with ``scan_en`` at 0 and can write a memory from the loaded state of the
+flops that drive its enables, unless the patterns obey the ATPG cell
+constraints (Scan, integration notes). In Release 1.0 both shift and capture
+can write the memories.
 
 Input packets
 -------------

@@ -338,7 +338,9 @@ Memories. The window owns the four activation memories, each through an
 ``rdata`` (32 bits). Round ``u`` is held in memory ``u mod 4`` at address
 ``40 * grid + site``. Both memory wrappers read on ``ce`` with ``we`` low and
 present the word in the next cycle, write on ``ce`` with ``we`` high, and keep
-``rdata`` unchanged in a cycle that follows no read.
+``rdata`` unchanged in a cycle that follows no read. In Release 1.1 both
+wrappers also take ``scan_en`` and pass ``ce`` and ``we`` to the macro only
+while it is 0 (Test).
 
 Clock gates. ``npd_clock_gate`` has ports ``clk``, ``en``, ``test_en`` and
 ``gclk``. Every unit ORs its reset copy into the enable of each of its gates,
@@ -625,7 +627,9 @@ outputs come straight from registers.
      - 400 ps input or output
      - 555 ps in, 480 ps out
 
-In mode shift the clock period is 5 ns and all ports have 2.0 ns outside.
+In mode shift the clock period is 5 ns and all ports have 2.0 ns outside. In
+Release 1.1 this includes ``scan_en``, which Release 1.0 holds at 1 in that
+mode.
 
 .. list-table::
    :header-rows: 1
@@ -815,15 +819,38 @@ Test
    * - mode func
      - 1.0 GHz, ``scan_en`` held at 0
    * - mode shift
-     - 200 MHz, ``scan_en`` held at 1
+     - 200 MHz. Release 1.0 holds ``scan_en`` at 1. Release 1.1 times it as
+       an input under the shift port budget (2.0 ns).
    * - clock gates
      - ``scan_en`` drives the ``test_en`` of all gates, so they are open in
        shift
+   * - memories
+     - idle in shift in Release 1.1, since ``scan_en`` deselects every macro
 
 The scan ports stand in the RTL with ``scan_out`` tied low and ``scan_in``
 unused. The SRAMs are not in a chain. Capture runs with ``scan_en`` at 0 and is
 timed as mode func. A value shifted into a chain of ``n`` flops appears at
 ``scan_out`` after ``n`` cycles, inverted ``n`` times.
+
+Release 1.1 is an ECO on the Release 1.0 layout. Its RTL is the Release 1.0
+RTL with ``eco/eco1/eco1.patch`` applied to a copy, which ``make eco1-src``
+writes under ``build/eco1/src``, while the RTL, testbench and constraints in
+the repository stay those of Release 1.0. The patch changes both memory
+wrappers, which take ``scan_en`` and drive ``ce_in`` and ``we_in`` of the
+macro with ``ce && !scan_en`` and ``we && !scan_en``. While the chains
+shift, no macro is selected, so the memories are neither read nor written and
+draw no access power. Since a wrapper keeps ``rdata`` in a cycle that follows
+no read, the read data hold through a shift. With ``scan_en`` at 0 the
+function is that of Release 1.0. In Release 1.0 the enables are not gated, so
+a shift can write the memories.
+
+A capture edge can still write a memory in either release, because the flops
+that drive the memory enables hold scan-loaded values while ``scan_en`` is 0.
+Patterns that load 0 into these flops (the ATPG cell constraints given in the
+integration notes) select no macro. After any scan test whose patterns do not
+obey them, the weight words must be written again. The activation memories
+need no rewrite, because every ring word that a stream reads has been written
+earlier in that stream or reads as zero (Memories).
 
 Sign-off names
 --------------
@@ -836,6 +863,8 @@ Sign-off names
      - Name
    * - level and top module
      - ``npd``, closed flat
+   * - level of Release 1.1
+     - ``npd_eco1`` (``signoff/npd_eco1.toml``), same top module
    * - clock
      - ``clk_core`` in both modes
    * - modes

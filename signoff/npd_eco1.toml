@@ -49,3 +49,16 @@ reason = "fill is removed from the windows beside the macro pins and around each
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[fault]]
+name = "weight_gate_removed_in_rtl"
+build = "sed -i -e 's/assign ram_ce = ce && !scan_en;/assign ram_ce = ce;/' -e 's/assign ram_we = we && !scan_en;/assign ram_we = we;/' build/eco1/src/rtl/npd_weight_ram.sv"
+fails = "bench"
+
+[[fault]]
+name = "weight_gate_removed_in_layout"
+build = "openroad -no_splash -exit tests/faults/eco1_remove_gate.tcl"
+command = "python3 checks/scan_flush.py build/eco1/final.odb --chains build/scan_chains.txt --idle-memories"
+says = "g_weight[0].u_ram.u_ram.probe: ce_in"
+needs = ["build/eco1/final.odb", "build/scan_chains.txt"]
+release = true

@@ -24,7 +24,7 @@ eco1_place_inputs := $(BUILD)/final.odb $(BUILD)/final.spef eco/eco1/release_1.0
   $(FLOW_COMMON) flow/corners.tcl $(ECO1_SCRIPTS) eco/eco1/place.tcl
 eco1_route_inputs := $(ECO1)/eco1_place.odb $(FLOW_COMMON) $(ECO1_SCRIPTS) eco/eco1/route.tcl
 eco1_finish_inputs := $(ECO1)/eco1_route.odb $(FLOW_COMMON) $(ECO1_SCRIPTS) eco/eco1/finish.tcl
-eco1_place_settings := $(library_settings) ECO_CORNERS ECO1_HOLD_TARGET ECO1_HOLD_ROUNDS ECO1_DELAY_CELL FP_MACRO_HALO FP_HOLD_STRIP ROUTING_SIGNAL_LAYERS ROUTING_CLOCK_LAYERS GRT_ADJUSTMENTS
+eco1_place_settings := $(library_settings) ECO_CORNERS ECO1_HOLD_TARGET ECO1_HOLD_ROUNDS ECO1_DELAY_CELL FP_MACRO_HALO ROUTING_SIGNAL_LAYERS ROUTING_CLOCK_LAYERS GRT_ADJUSTMENTS
 eco1_route_settings := $(library_settings) ROUTING_SIGNAL_LAYERS ROUTING_CLOCK_LAYERS DRT_END_ITERATION
 eco1_finish_settings := $(library_settings) FILL_CELLS
 eco1_synth_settings := $(library_settings)
@@ -152,3 +152,81 @@ eco1-function: $(ECO1_SRC)/design.json
 
 eco1-early: $(ECO1_NETLIST) $(ECO1_SRC)/design.json
 	signoff run signoff/npd_eco1.toml --early $(ECO1_NETLIST) --out $(BUILD)/signoff/eco1_early
+
+# the chain order and the ATPG cell constraints, handed over beside the views
+ECO1_SCAN_VIEWS := $(ECO1)/views/npd.scandef $(ECO1)/views/npd_atpg_constraints.txt
+eco1-views: $(ECO1_SCAN_VIEWS)
+
+$(ECO1)/views/npd.scandef: $(ECO1)/final.odb scripts/write_scandef.py checks/scan_flush.py
+	@mkdir -p $(@D)
+	$(PIN_CPUS) $(PYTHON) scripts/write_scandef.py $< $@
+
+$(ECO1)/views/npd_atpg_constraints.txt: $(ECO1)/final.odb scripts/atpg_constraints.py
+	@mkdir -p $(@D)
+	$(PIN_CPUS) $(PYTHON) scripts/atpg_constraints.py $< $@
+
+# own checks on the ECO database. The ECO keeps the chains of Release 1.0,
+# so the stitch record of that build serves.
+ECO1_OWN_CHECKS := eco1-reset-x-sim eco1-scan-flush eco1-scan-capture eco1-clock-tree eco1-vt-share
+.PHONY: eco1-own-checks $(ECO1_OWN_CHECKS) eco1-planted
+eco1-own-checks: $(ECO1_OWN_CHECKS)
+
+eco1-reset-x-sim: $(ECO1_SRC)/design.json
+	$(PYTHON) checks/reset_x_sim.py --work $(BUILD)/checks/reset_x_eco1 $(foreach file,$(wildcard rtl/*.sv),--replace $(file) $(ECO1_SRC)/$(file))
+
+eco1-scan-flush: $(ECO1)/final.odb $(ECO1)/views/npd.scandef
+	$(PYTHON) checks/scan_flush.py $(ECO1)/final.odb --chains $(BUILD)/scan_chains.txt \
+	  --scandef $(ECO1)/views/npd.scandef --idle-memories --runs 3
+
+eco1-scan-capture: $(ECO1)/final.odb $(ECO1)/views/npd_atpg_constraints.txt
+	$(PYTHON) checks/scan_capture.py $(ECO1)/final.odb $(ECO1)/views/npd_atpg_constraints.txt
+
+eco1-clock-tree: $(ECO1)/final.odb $(ECO1)/final.spef
+	tclsh checks/clock_tree.tcl $(ECO1)/final.odb -spef SS=$(ECO1)/final.spef -spef FF=$(ECO1)/final.spef -threads $(NUM_THREADS)
+
+eco1-vt-share: $(ECO1)/final.odb
+	$(PYTHON) checks/vt_share.py $(ECO1)/final.odb --timing $(ECO1)/reports/final_timing.txt
+
+# The Release 1.1 scan checks must fail on bad inputs: the Release 1.0
+# database, whose memories are selected during shift, and a SCANDEF with two
+# elements of a chain swapped.
+eco1-planted: $(BUILD)/final.odb $(ECO1)/views/npd.scandef
+	@mkdir -p $(ECO1)/planted
+	@$(PYTHON) checks/scan_flush.py $(BUILD)/final.odb --idle-memories > $(ECO1)/planted/release_1.0.log 2>&1 \
+	  && { echo "eco1-planted: the Release 1.0 database passed --idle-memories"; exit 1; } || true
+	@grep -q "ce_in not 0" $(ECO1)/planted/release_1.0.log \
+	  || { echo "eco1-planted: no memory selection reported on Release 1.0"; tail -n 5 $(ECO1)/planted/release_1.0.log; exit 1; }
+	@grep -E "^FAIL|g_weight\[0\]" $(ECO1)/planted/release_1.0.log | head -n 3
+	@$(PYTHON) eco/eco1/swap_scandef.py $(ECO1)/views/npd.scandef $(ECO1)/planted/swapped.scandef
+	@$(PYTHON) checks/scan_flush.py $(ECO1)/final.odb --chains $(BUILD)/scan_chains.txt --scandef $(ECO1)/planted/swapped.scandef \
+	  > $(ECO1)/planted/swapped.log 2>&1 && { echo "eco1-planted: the swapped SCANDEF passed"; exit 1; } || true
+	@grep -q "the SCANDEF lists" $(ECO1)/planted/swapped.log \
+	  || { echo "eco1-planted: the swap was not reported"; tail -n 5 $(ECO1)/planted/swapped.log; exit 1; }
+	@grep -E "the SCANDEF lists|^FAIL" $(ECO1)/planted/swapped.log | head -n 2
+	@echo "PASS eco1-planted"
+
+# sign-off of Release 1.1. Both levels record into runs/signoff.csv, one at a
+# time.
+ECO1_CPUS ?= $(CPUS)
+.PHONY: eco1-signoff-run
+eco1-signoff-run: $(ECO1_SRC)/design.json $(ECO1_NETLIST)
+	@mkdir -p $(BUILD)/signoff
+	$(if $(RECORD),$(PIN_CPUS) flock $(BUILD)/signoff/record.lock signoff run signoff/npd_eco1.toml --record --out $(BUILD)/signoff/eco1_record -j $(SIGNOFF_JOBS))
+	$(PIN_CPUS) signoff run signoff/npd_eco1.toml --release --out $(BUILD)/signoff/npd_eco1 -j $(SIGNOFF_JOBS)
+
+# run records of Release 1.1: the worst paths of its sign-off and the ECO
+# windows
+.PHONY: eco1-records
+eco1-records: eco1-window-image
+	$(PIN_CPUS) $(PYTHON) scripts/timing_record.py $(BUILD)/signoff/npd_eco1 > $(ECO1)/reports/timing_record.md
+
+# The picture reads both databases as they stand and never rebuilds them. A
+# missing database fails the script.
+.PHONY: eco1-window-image
+eco1-window-image: $(ECO1)/reports/eco1_windows.png
+
+$(ECO1)/reports/eco1_windows.png: FORCE
+	@mkdir -p $(@D) $(ECO1)/logs
+	$(OPENROAD_PYTHON) eco/eco1/window_image.py $(BUILD)/final.odb $(ECO1)/final.odb $@ \
+	  > $(ECO1)/logs/window_image.log 2>&1 || { tail -n 20 $(ECO1)/logs/window_image.log; exit 1; }
+	@tail -n 1 $(ECO1)/logs/window_image.log

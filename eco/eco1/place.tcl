@@ -67,10 +67,10 @@ set added [eco1_insert_gates nearest_scan_en]
 
 # windows along the pin edges
 # Each macro's ce_in and we_in sit on one edge. The gates and the inverter go
-# beside them, in a window cleared of fill across the hold strip.
+# beside them, in a window cleared of fill in the hold strip.
 set halo [dbu $::env(FP_MACRO_HALO)]
-set strip [dbu $::env(FP_HOLD_STRIP)]
-set margin [dbu 4.0]
+set margin [dbu 2.16]
+set depth [dbu 3.24]
 set windows {}
 set index 0
 foreach macro [eco1_macros] {
@@ -79,11 +79,11 @@ foreach macro [eco1_macros] {
   lassign [eco1_pin_center [$macro findITerm we_in]] we_x we_y
   set west [expr {$ce_x < ([$box xMin] + [$box xMax]) / 2}]
   if {$west} {
-    set window [list [expr {[$box xMin] - $halo - $strip}] [expr {min($ce_y, $we_y) - $margin}] [$box xMin] [expr {max($ce_y, $we_y) + $margin}]]
-    set x [expr {[$box xMin] - $halo - $strip / 2}]
+    set window [list [expr {[$box xMin] - $halo - $depth}] [expr {min($ce_y, $we_y) - $margin}] [$box xMin] [expr {max($ce_y, $we_y) + $margin}]]
+    set x [expr {[$box xMin] - $halo - $depth / 2}]
   } else {
-    set window [list [$box xMax] [expr {min($ce_y, $we_y) - $margin}] [expr {[$box xMax] + $halo + $strip}] [expr {max($ce_y, $we_y) + $margin}]]
-    set x [expr {[$box xMax] + $halo + $strip / 2}]
+    set window [list [$box xMax] [expr {min($ce_y, $we_y) - $margin}] [expr {[$box xMax] + $halo + $depth}] [expr {max($ce_y, $we_y) + $margin}]]
+    set x [expr {[$box xMax] + $halo + $depth / 2}]
   }
   lappend windows $window
   foreach {name y} [list eco1_ce_in_gate_$index $ce_y eco1_we_in_gate_$index $we_y eco1_scan_n_$index [expr {($ce_y + $we_y) / 2}]] {
@@ -163,10 +163,10 @@ for {set round 0} {$round < $::env(ECO1_HOLD_ROUNDS)} {incr round} {
     }
     set x [expr {$x / [llength $pins]}]
     set y [expr {$y / [llength $pins]}]
-    lappend windows [list [expr {$x - [dbu 3.0]}] [expr {$y - 3 * $site_height}] [expr {$x + [dbu 3.0]}] [expr {$y + 3 * $site_height}]]
+    lappend windows [list [expr {$x - [dbu 2.0]}] [expr {$y - 2 * $site_height}] [expr {$x + [dbu 2.0]}] [expr {$y + 2 * $site_height}]]
     set buffer eco1_scan_delay_$delays
     insert_buffer -buffer_cell $delay_master -net [get_nets $name] -load_pins $pins \
-      -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name $buffer
+      -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
     incr delays
   }
   lappend cleared {*}[eco1_clear_fill $windows]

@@ -17,6 +17,8 @@ foreach corner [split $::env(TIMING_CORNERS)] {
 set report [open $eco/reports/${stage}_timing.txt a]
 puts $report "mode $mode"
 puts $report "parasitics from [file tail $spef]"
+puts $report [format "wns %.1f ps" [worst_slack -max]]
+puts $report [format "hold_wns %.1f ps" [worst_slack -min]]
 foreach corner [split $::env(TIMING_CORNERS)] {
   puts $report [format "corner %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f ps" $corner \
     [worst_slack -scene $corner -max] [total_negative_slack -scene $corner -max] \
@@ -43,6 +45,4 @@ foreach corner [split $::env(TIMING_CORNERS)] {
   puts $report $paths
   puts $report $hold_paths
 }
-tee -variable limits -quiet [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
-puts $report $limits
 close $report
