@@ -40,15 +40,36 @@ what = "constant_output"
 names = ["res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]", "res_data[47]"]
 reason = "bits 47:41 of both residual beats are specified as 0 (Sphalerite-NPD interface, Output records)"
 
+# The ECO clears fill in windows beside the macro pins and around each
+# repair site and fills them again (3,738 fill cells in the development
+# build). The command leaves fill out of the comparison, so that exception
+# needs no entry, and no other Release 1.0 cell may be removed.
 [frozen]
 start = "build/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill is removed from the windows beside the macro pins and around each repair site, so that the new cells have room, and the windows are filled again under new names"
 
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# from the plan: 24 gate cells, about 60 ps of delay cells on each of the
+# 8 memory branches, and hold repair on the scan_en tree
+[[goal]]
+figure = "cells_added"
+max = 100
+
+# the nets of the added cells and those that they split
+[[goal]]
+figure = "nets_rerouted"
+max = 200
 
 [[fault]]
 name = "weight_gate_removed_in_rtl"

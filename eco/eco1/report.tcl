@@ -28,10 +28,13 @@ foreach corner [split $::env(TIMING_CORNERS)] {
 # the new paths: scan_en, and the memory enables through the gates
 set gates [get_cells eco1_*_gate_*]
 foreach corner [split $::env(TIMING_CORNERS)] {
-  foreach {label options} [list "scan_en" [list -from [get_ports scan_en]] "memory gates" [list -through [get_pins -of_objects $gates -filter "direction == output"]]] {
+  set gate_outputs [get_pins -of_objects $gates -filter "direction == output"]
+  foreach {label options} [list "scan_en" [list -from [get_ports scan_en]] \
+                             "memory gates" [list -through $gate_outputs] \
+                             "scan_en at the memories" [list -from [get_ports scan_en] -through $gate_outputs]] {
     foreach delay {max min} {
       tee -variable paths -quiet [list report_checks -path_delay $delay -scenes $corner {*}$options -digits 1 -format end]
-      if {$mode eq "func" && $label eq "scan_en"} {
+      if {$mode eq "func" && [string match "scan_en*" $label]} {
         continue
       }
       puts $report "$label $delay $corner"
