@@ -16,11 +16,24 @@ band beside the window logic, weight SRAM columns either side of the array,
 and the requantization, decision and configuration logic in the middle of the
 array. The routed layout is in runs/release_run.rst.
 
-**Release 1.0** carries the figures of the release run, one
+**Release 1.1** is an ECO on the Release 1.0 layout for scan test. Each
+SRAM macro's `ce_in` and `we_in` now pass through a gate that holds them low
+while `scan_en` is 1, so a scan shift neither reads nor writes the memories,
+and mode shift times `scan_en` under the shift port budget. The RTL, bench
+and constraint changes are one patch, eco/eco1/eco1.patch, which make applies
+to a copy, and a scripted ECO stage adds 43 cells to the routed Release 1.0
+database without moving, resizing or removing any of its cells. The hand-off
+adds the chain order as a SCANDEF and the ATPG cell constraints. Its figures
+come from RELEASE_RUN (runs/eco1_release_run.rst), which gave SIGNOFF PASS
+at npd and at npd_eco1 with the release bars.
+
+**Release 1.0** is still built exactly: rtl/, tb/, constraints/ and flow/ are
+as released, and `make final` rebuilds its database bit for bit (its stage
+hashes are in eco/eco1/release_1.0_stages.txt, and the ECO stage refuses any
+other start). Its figures below are those of its release run, one
 `make signoff NUM_THREADS=8 CPUS=0-6 RECORD=1` on a clean checkout of commit
-`19d1787`, which rebuilt every stage from the RTL, built the hand-off views
-and ran `signoff run signoff/npd.toml --release` and the own checks. Its
-verdict is SIGNOFF PASS with nothing open (runs/release_run.rst).
+`19d1787` (runs/release_run.rst), and the Release 1.1 release run gave the
+same figures for it again.
 
 ## Targets and results
 
@@ -63,6 +76,42 @@ timing reports (`make records`, scripts/timing_record.py):
 The worst path of each mode, corner and side, in the timer's own lines, is
 in runs/release_timing_paths.md, and runs/release_run.rst says what would be
 tried next on each.
+
+## Release 1.1: the scan-shift ECO
+
+| Item | Target | Release 1.1 | Source |
+|---|---|---|---|
+| Memories in shift | `ce_in` and `we_in` at 0 at all 8 macros | 0 of 11,487 samples a macro, 3 seeds; Release 1.0 fails | checks/scan_flush.py `--idle-memories` |
+| Chain order | SCANDEF equal to the traced chains | 8 chains, 7,394 flops; a swapped copy fails | checks/scan_flush.py `--scandef` |
+| Capture | no macro written by loads that obey the ATPG constraints | 3 loads, none selected; a load that breaks them writes 1 word | checks/scan_capture.py |
+| Weights through scan bursts | kept where no chain shifts | 5 bursts in the reset_packet run; without the gates the run fails | sign-off `bench` |
+| Release 1.0 cells moved, removed, resized | none | none | sign-off `frozen`, goals |
+| Cells added | at most 100 | 43 (16 AND2, 8 inverters, 19 delay buffers) | sign-off goal `cells_added` |
+| Nets routed again | at most 200 | 69 | sign-off goal `nets_rerouted` |
+| `scan_en` setup at SS, mode shift | met against 2.0 ns | +522.9 ps | sign-off `slack` |
+| `scan_en` hold at FF, mode shift | met | +9.1 ps at a scan enable, +438.2 ps at the memories | sign-off `slack`, ECO report |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.0%, LVT 13.2%, RVT 85.8% | checks/vt_share.py |
+| ECO run time | | 787 s in its three stages, against 3,247 s for the Release 1.0 stages | stage run times |
+
+Setup and hold WNS by mode and corner, from the sign-off timing reports of
+both levels in the Release 1.1 release run:
+
+| Mode | Corner | Setup 1.0 | Setup 1.1 | Hold 1.0 | Hold 1.1 |
+|---|---|---|---|---|---|
+| func | SS | +30.7 ps | +30.7 ps | +29.5 ps | +29.5 ps |
+| func | TT | +222.2 ps | +222.0 ps | +18.5 ps | +18.5 ps |
+| func | FF | +293.9 ps | +293.8 ps | +10.7 ps | +10.7 ps |
+| shift | SS | +2,492.4 ps | +522.9 ps | +29.5 ps | +29.5 ps |
+| shift | TT | +2,622.2 ps | +943.8 ps | +18.5 ps | +16.3 ps |
+| shift | FF | +2,693.9 ps | +1,196.5 ps | +10.7 ps | +9.1 ps |
+
+Mode shift now includes the `scan_en` paths, which set its setup and its
+worst hold. The `scan_en` tree of Release 1.0 was never timed, and it
+reaches the scan enables about 2.3 ns after the port at SS, so `scan_en` must
+settle one shift period before the edge that uses it, and launch-off-shift
+at speed is not supported. The tree's delay also gives the memory gates
+438 ps of hold margin at FF, so their branches needed no delay cells; the 19
+delay buffers mend scan enables near the port that the tree reaches early.
 
 ## Vt record
 
@@ -139,11 +188,14 @@ the die at 207.468 x 139.320 um (28,904.4 um2) around a core of
 
 ## What is closed
 
-The release run passes every check of the sign-off command under the release
-bars, the goals on the round time and the die area included, and every own
-check (four-state reset simulation, scan flush over the 8 chains, clock tree
-insertion and skew, Vt shares). The outline, the Vt mix and the hand-off views
-are final, and two builds of the same commit give the same files.
+The Release 1.1 release run passes every check of the sign-off command under
+the release bars at both levels, npd (Release 1.0) and npd_eco1 (Release
+1.1), the goals on the round time, the die area and the ECO's changes
+included, and every own check on both databases (four-state reset
+simulation, scan flush over the 8 chains, clock tree insertion and skew, Vt
+shares, and for Release 1.1 the idle memories in shift, the SCANDEF and the
+capture test). The outline, the Vt mix and the hand-off views are final, and
+two builds of the same commit give the same files.
 
 ## What is open
 
@@ -177,6 +229,23 @@ them:
 - The ASAP7 LEF has no antenna rules, so antennas are checked and none are
   repaired.
 
+Release 1.1 adds these:
+
+- 8,388 hold buffers, 13.6% of the cells, mostly where scan hops cross leaf
+  buffers of the clock tree. They were inserted in Release 1.0 and the ECO
+  keeps them.
+- The HB delay cells of the kit are barred by the don't-use list, so hold
+  repair, the ECO's included, uses BUFx2 cells.
+- The layout has no spare cells, so a later change cannot be made in metal
+  alone.
+- The hand-off holds no ATPG patterns, only the SCANDEF and the ATPG cell
+  constraints that patterns must obey. Patterns that break them can write a
+  weight word in capture, and the weights must then be loaded again.
+- The bench cannot tell a missing gate on an activation memory, or on `ce_in`
+  alone, from a correct one, because the macro writes only with both enables
+  high and the activation words are rewritten before they are read. The
+  gate-level scan flush covers those gates.
+
 ## Building and testing
 
 The project needs these installed tools: `signoff` (the sign-off command,
@@ -198,13 +267,22 @@ checks (`make mutants-own`), runs `signoff run signoff/npd.toml --only
 lock,design,bench,coverage,mutants`, and in parallel the flow from synthesis
 through detailed placement with its checks (constraints that match nothing,
 unconstrained endpoints, macro legality, supply connections, the floorplan and
-scan targets) and `signoff run --early` on the placed database.
+scan targets) and `signoff run --early` on the placed database. For Release
+1.1 it runs `signoff run signoff/npd_eco1.toml --only lock,design,bench` on
+the patched copy and `signoff run --early` on its synthesized netlist, which
+is the Release 1.0 netlist with the ECO's edit.
 
-`make signoff` rebuilds every stage, builds the views, runs `signoff run
-signoff/npd.toml --release`, the own checks (four-state reset simulation,
-scan flush, clock tree, Vt shares), the Vt record and the run records
-(placement picture, worst paths). It takes about 1.8 hours on eight threads
-(6,438 s in the release run) and runs outside CI. `RECORD=1` first writes the
+`make signoff` rebuilds every stage of Release 1.0, and then signs off both
+releases side by side, Release 1.1 on the CPUs given as `ECO1_CPUS`. For
+Release 1.0 it builds the views, runs `signoff run signoff/npd.toml
+--release`, the own checks (four-state reset simulation, scan flush, clock
+tree, Vt shares), the Vt record and the run records (placement picture, worst
+paths). For Release 1.1 it applies the patch (`make eco1-src`), runs the ECO
+stages on the Release 1.0 database (`make eco1`), builds the views with the
+SCANDEF and the ATPG constraints (`make eco1-views`), runs `signoff run
+signoff/npd_eco1.toml --release`, the own checks on the ECO database (`make
+eco1-own-checks`) and its records (`make eco1-records`). It takes about
+DURATION on fifteen CPUs and runs outside CI. `RECORD=1` first writes the
 run's figures to runs/signoff.csv in a sign-off run of its own, since a
 release run compares with the record and cannot write it. Every stage writes
 its database under `build/` and reruns only when the content of its inputs
@@ -215,4 +293,7 @@ Other targets: `make formal` (the capture-order proof, about 13 minutes, the
 load-order and array-timing proofs, seconds each, and the array's unit
 testbench; outside CI), `make synth`, `make place`, `make route`, `make final`
 (GDS), `make views`, `make records`, `make vt-record`, `make bench` (the
-bench on Verilator at 31 and 28 lanes) and `make check-floorplan`.
+bench on Verilator at 31 and 28 lanes), `make check-floorplan`, and for
+Release 1.1 `make eco1-planted` (the scan flush failing on the Release 1.0
+database and on a SCANDEF with two elements swapped) and `make
+eco1-window-image`.
