@@ -448,10 +448,12 @@ enables of the 17 clock gates (clock-gating setup and hold) and to the 8
 inverters of the memory gates. Because it is timed against the shift period
 only, it must change no later than one shift period before the ``clk_core``
 edge that uses it, and launch-off-shift at speed is not supported. Its buffer
-tree is slow, with an insertion delay of about
-FIGURE(scan_en insertion at SS) at SS. In the Release 1.1 release run the
-worst ``scan_en`` slack in mode shift is FIGURE(scan_en setup slack SS) for
-setup at SS and FIGURE(scan_en hold slack FF) for hold at FF.
+tree is slow: it reaches the scan enables about 2.3 ns after the port at SS.
+In the Release 1.1 release run the worst ``scan_en`` slack in mode shift is
++522.9 ps for setup at SS and +9.1 ps for hold at FF, both at scan enables.
+At the memory gates its hold slack at FF is +438.2 ps. The shift models give
+``scan_en`` a setup of 2,037.6 ps at SS and 1,492.8 ps at FF, and a hold of
+179.1 ps at SS and 133.8 ps at FF, against the pin.
 
 In Release 1.0 ``scan_en`` is held at 0 in mode func and at 1 in mode shift,
 so it has no timing arc in the models and no path at sign-off. The chip must

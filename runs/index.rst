@@ -138,3 +138,13 @@ reached (taps included after the floorplan).
      - 0
      - 8,453.7
      - release_run
+   * - Release 1.1 release run (ECO)
+     - ``c2424f8``
+     - ``make signoff`` with the ECO, release bars at npd and npd_eco1, SIGNOFF PASS at both
+     - +30.7 ps (shift +522.9 ps)
+     - 0
+     - +9.1 ps (shift, FF, ``scan_en``)
+     - 0
+     - 0
+     - 8,457.0
+     - eco1_release_run

@@ -12,3 +12,16 @@ npd,setup_slack_ns,0.030675
 npd,synth_cells,53880
 npd,timed_endpoints,32248
 npd,wire_length_um,428555
+npd_eco1,bench_round_cycles,751
+npd_eco1,cell_area_um2,8456.95
+npd_eco1,core_area_um2,27425
+npd_eco1,die_area_um2,28904.4
+npd_eco1,excepted_endpoints,0
+npd_eco1,exceptions,1
+npd_eco1,hold_slack_ns,0.009117
+npd_eco1,period_ns,1
+npd_eco1,power_mw,66.5294
+npd_eco1,setup_slack_ns,0.030723
+npd_eco1,synth_cells,53904
+npd_eco1,timed_endpoints,39659
+npd_eco1,wire_length_um,428727

@@ -124,12 +124,12 @@ def main():
                 table[mode, corner, side] = worst[kind]
                 paths[mode, corner, side] = excerpt
 
-    database = report.get("inputs", {}).get("build/final.odb", "")
+    databases = sorted((path, digest) for path, digest in report.get("inputs", {}).items() if path.endswith(".odb"))
     print("# Timing record")
     print()
     print(f"Written by scripts/timing_record.py from the sign-off run in `{run}` "
           f"(signoff {report.get('version', '?')}, verdict {report.get('verdict', '?')}"
-          + (f", build/final.odb sha256 `{database[:12]}`" if database else "") + "). "
+          + "".join(f", {path} sha256 `{digest[:12]}`" for path, digest in databases) + "). "
           "Slack is the worst over every endpoint, ports included, with extracted parasitics.")
     print()
     print("| mode | corner | setup WNS (ps) | hold WNS (ps) |")

@@ -24,7 +24,8 @@ and constraint changes are one patch, eco/eco1/eco1.patch, which make applies
 to a copy, and a scripted ECO stage adds 43 cells to the routed Release 1.0
 database without moving, resizing or removing any of its cells. The hand-off
 adds the chain order as a SCANDEF and the ATPG cell constraints. Its figures
-come from RELEASE_RUN (runs/eco1_release_run.rst), which gave SIGNOFF PASS
+come from the Release 1.1 release run of commit `c2424f8`
+(runs/eco1_release_run.rst), which gave SIGNOFF PASS
 at npd and at npd_eco1 with the release bars.
 
 **Release 1.0** is still built exactly: rtl/, tb/, constraints/ and flow/ are
@@ -91,7 +92,7 @@ tried next on each.
 | `scan_en` setup at SS, mode shift | met against 2.0 ns | +522.9 ps | sign-off `slack` |
 | `scan_en` hold at FF, mode shift | met | +9.1 ps at a scan enable, +438.2 ps at the memories | sign-off `slack`, ECO report |
 | Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.0%, LVT 13.2%, RVT 85.8% | checks/vt_share.py |
-| ECO run time | | 787 s in its three stages, against 3,247 s for the Release 1.0 stages | stage run times |
+| ECO run time | | 876 s in its three stages, against 3,994 s for the Release 1.0 stages | stage run times |
 
 Setup and hold WNS by mode and corner, from the sign-off timing reports of
 both levels in the Release 1.1 release run:
@@ -178,6 +179,10 @@ the cts stage's `optimize_mirroring` tried cells in the order of a map keyed
 by net address and mirrored 19,250 cells in one build and 19,251 in another,
 and every later stage differed. The flow now mirrors with a pass of its own in
 a fixed order (flow/mirror.tcl), and writes the GDS without dates.
+
+The ECO stages repeat the same way: the Release 1.1 release run gave the same
+place, route and final databases and final netlist as the development build
+of the same scripts, which ran from a separate rebuild of Release 1.0.
 
 ## RTL freeze and outline
 
@@ -281,8 +286,9 @@ paths). For Release 1.1 it applies the patch (`make eco1-src`), runs the ECO
 stages on the Release 1.0 database (`make eco1`), builds the views with the
 SCANDEF and the ATPG constraints (`make eco1-views`), runs `signoff run
 signoff/npd_eco1.toml --release`, the own checks on the ECO database (`make
-eco1-own-checks`) and its records (`make eco1-records`). It takes about
-DURATION on fifteen CPUs and runs outside CI. `RECORD=1` first writes the
+eco1-own-checks`) and its records (`make eco1-records`). After the
+Release 1.0 stages (about 67 minutes of stage time), it took 89 minutes on
+fifteen CPUs in the Release 1.1 release run, and it runs outside CI. `RECORD=1` first writes the
 run's figures to runs/signoff.csv in a sign-off run of its own, since a
 release run compares with the record and cannot write it. Every stage writes
 its database under `build/` and reruns only when the content of its inputs
