@@ -717,10 +717,10 @@ Open weaknesses
   no other shape there.
 - No ATPG patterns are handed over, only the SCANDEF and the ATPG cell
   constraints.
-- The layout holds 8,388 hold buffers (13.6% of the cells), most of them on
-  scan hops that cross leaf buffers of the clock tree. The HB delay cells of the kit are
-  barred by the don't-use list of the flow, so hold repair uses BUFx2
-  buffers.
+- The layout holds 8,388 BUFx2 hold buffers (13.6% of the cells), and 6,937
+  of them lead to a scan flop's SI pin, so most delay scan hops. The HB delay
+  cells of the kit are barred by the don't-use list of the flow, so hold
+  repair uses BUFx2 buffers.
 - The layout has no spare cells, so a later change cannot be made in metal
   alone.
 - The SRAM macros are empty in the GDS and typical-only in timing and power, so

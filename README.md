@@ -236,9 +236,10 @@ them:
 
 Release 1.1 adds these:
 
-- 8,388 hold buffers, 13.6% of the cells, mostly where scan hops cross leaf
-  buffers of the clock tree. They were inserted in Release 1.0 and the ECO
-  keeps them.
+- 8,388 BUFx2 hold buffers, 13.6% of the cells, inserted in Release 1.0 and
+  kept by the ECO. 6,937 of them lead to a scan flop's SI pin, so most delay
+  scan hops. That the hops need them because they cross leaf buffers of the
+  clock tree was not traced.
 - The HB delay cells of the kit are barred by the don't-use list, so hold
   repair, the ECO's included, uses BUFx2 cells.
 - The layout has no spare cells, so a later change cannot be made in metal
