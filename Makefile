@@ -16,7 +16,7 @@ TIMED_STAGES := global_place scan_stitch detail_place
 CLOCKED_STAGES := cts global_route
 ROUTE_STAGES := cts global_route detail_route route_repair vt_recover
 PICTURED_STAGES := floorplan global_place detail_place
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc constraints/*.tcl constraints/*/*.tcl))
+CONSTRAINTS ?= $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc constraints/*.tcl constraints/*/*.tcl))
 FLOW_COMMON := flow/common.tcl $(PLATFORM_DIR)/setRC.tcl
 
 # what each stage reads
@@ -24,9 +24,9 @@ synth_inputs := $(sort $(wildcard rtl/*.sv rtl/*.svh flow/synth/*)) flow/synth/r
 floorplan_inputs := $(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl
 scan_swap_inputs := $(BUILD)/floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/scan_swap.tcl
 global_place_inputs := $(BUILD)/scan_swap.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/global_place.tcl flow/report.tcl
-scan_stitch_inputs := $(BUILD)/global_place.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/scan_stitch.tcl flow/report.tcl
+scan_stitch_inputs := $(BUILD)/global_place.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl
 detail_place_inputs := $(BUILD)/scan_stitch.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/detail_place.tcl flow/mirror.tcl flow/report.tcl
-cts_inputs := $(BUILD)/detail_place.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/mirror.tcl
+cts_inputs := $(BUILD)/detail_place.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl flow/mirror.tcl flow/scan_restitch.tcl
 global_route_inputs := $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/global_route.tcl
 detail_route_inputs := $(BUILD)/global_route.odb $(FLOW_COMMON) flow/detail_route.tcl
 route_repair_inputs := $(BUILD)/detail_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/route_repair.tcl
@@ -34,18 +34,18 @@ vt_recover_inputs := $(BUILD)/route_repair.odb $(BUILD)/route_repair_after.spef 
 finish_inputs := $(BUILD)/vt_recover.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/finish.tcl
 
 # settings each stage reads
-library_settings := PLATFORM_DIR LIB_CORNER LIB_FLAVORS MACRO_MASTERS DONT_USE SDC_FUNC SDC_SHIFT
+library_settings := PLATFORM_DIR LIB_CORNER LIB_FLAVORS MACRO_MASTERS DONT_USE SDC_FUNC SDC_SHIFT SHIFT_GATE_CASE
 synth_settings := LANES
 floorplan_settings := $(library_settings) $(sort $(filter FP_% ROUTING_%,$(.VARIABLES)))
 scan_swap_settings := $(library_settings)
 global_place_settings := $(library_settings) SCAN_PORT_BUFFER $(sort $(filter GPL_%,$(.VARIABLES)))
-scan_stitch_settings := $(library_settings) $(sort $(filter SCAN_%,$(.VARIABLES)))
+scan_stitch_settings := $(library_settings) FP_MACRO_HALO $(sort $(filter SCAN_% SPARE_%,$(.VARIABLES)))
 detail_place_settings := $(library_settings) $(sort $(filter REPAIR_% DPL_%,$(.VARIABLES)))
-cts_settings := $(library_settings) TIMING_CORNERS DPL_PAD_SITES FP_MACRO_HALO ROUTING_CLOCK_LAYERS $(sort $(filter CTS_%,$(.VARIABLES)))
+cts_settings := $(library_settings) TIMING_CORNERS LIB_FIRST_CORNER SCAN_CHAINS DPL_PAD_SITES FP_MACRO_HALO ROUTING_CLOCK_LAYERS $(sort $(filter CTS_%,$(.VARIABLES)))
 global_route_settings := $(cts_settings) REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTING_SIGNAL_LAYERS ROUTING_CLOCK_LAYERS $(sort $(filter GRT_%,$(.VARIABLES)))
 detail_route_settings := $(library_settings) ROUTING_SIGNAL_LAYERS ROUTING_CLOCK_LAYERS $(sort $(filter DRT_%,$(.VARIABLES)))
 route_repair_settings := $(cts_settings) ROUTING_SIGNAL_LAYERS ROUTING_CLOCK_LAYERS GRT_ADJUSTMENTS DRT_END_ITERATION $(sort $(filter ECO_%,$(.VARIABLES)))
-vt_recover_settings := $(library_settings) ECO_CORNERS $(sort $(filter VT_%,$(.VARIABLES)))
+vt_recover_settings := $(library_settings) ECO_CORNERS LIB_FIRST_CORNER $(sort $(filter VT_%,$(.VARIABLES)))
 finish_settings := $(library_settings) FILL_CELLS
 
 .PHONY: synth $(STAGES) $(ROUTE_STAGES) place route final ci-place check-floorplan clean-place FORCE
@@ -147,6 +147,13 @@ OWN_CHECKS := reset-x-sim scan-flush clock-tree vt-share
 # sign-off run needs the default build folder.
 signoff:
 	$(if $(filter build,$(BUILD)),,$(error signoff/npd.toml reads build/, run make signoff with BUILD=build))
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-releases-1 signoff-release-2.0 || status=1; \
+	exit $$status
+
+# Release 2.0 is laid out beside Release 1.0 on CPUs of its own (R2_CPUS).
+.PHONY: signoff-releases-1
+signoff-releases-1:
 	$(MAKE) --no-print-directory final
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-release-1.0 signoff-release-1.1 || status=1; \
@@ -184,14 +191,16 @@ signoff-run:
 
 # Vt record: the database before recovery timed by the sign-off command
 # beside the final one
+VT_RECORD_CONFIG ?= signoff/npd.toml
+VT_RECORD_REPORT ?= $(BUILD)/signoff/npd/report.json
 vt-record: $(BUILD)/route_repair.odb $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/logs
 	@# a failing verdict still records its figures; the table prints it
-	$(PIN_CPUS) signoff run signoff/npd.toml --only timing -D odb=$(BUILD)/route_repair.odb \
+	$(PIN_CPUS) signoff run $(VT_RECORD_CONFIG) --only timing -D odb=$(BUILD)/route_repair.odb \
 	  --out $(BUILD)/signoff/pre_recovery -j $(SIGNOFF_JOBS) > $(BUILD)/logs/pre_recovery.log 2>&1 || test $$? -eq 1
 	@tail -n 1 $(BUILD)/logs/pre_recovery.log
 	$(PIN_CPUS) $(PYTHON) scripts/vt_record.py $(BUILD)/route_repair.odb $(BUILD)/signoff/pre_recovery/report.json \
-	  $(BUILD)/final.odb $(BUILD)/signoff/npd/report.json $(BUILD)/reports/vt_recover.txt > $(BUILD)/reports/vt_record.md
+	  $(BUILD)/final.odb $(VT_RECORD_REPORT) $(BUILD)/reports/vt_recover.txt > $(BUILD)/reports/vt_record.md
 	@cat $(BUILD)/reports/vt_record.md
 
 own-checks: $(OWN_CHECKS)
@@ -228,7 +237,7 @@ clean-place:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .sdc,$(STAGES)) stamps logs reports scan_chains.txt)
 
 # verification
-.PHONY: test model-test cases-check flush-sweep formal bench function-signoff early ci ci-function ci-flow
+.PHONY: test model-test cases-check flush-sweep formal bench function-signoff early ci ci-function ci-flow ci-r2
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -271,8 +280,13 @@ ci-function: test eco1-function
 
 ci-flow: ci-place check-floorplan early eco1-early
 
+# Release 2.0: the patched copy's design check, and its flow through
+# detailed placement with the spares
+ci-r2: r2-function r2-early r2-placed-spares r2-planted-spares
+
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-flow ci-r2
 
 include flow/records.mk
 include eco/eco1/eco1.mk
+include flow/r2.mk

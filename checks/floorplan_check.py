@@ -223,7 +223,8 @@ def trace_back(net, seen_buffers):
 
 def chains(check, block, settings, record):
     count = int(settings["SCAN_CHAINS"])
-    flops = [inst for inst in block.getInsts() if re.match(r"(SDF|DFF)", inst.getMaster().getName())]
+    flops = [inst for inst in block.getInsts() if re.match(r"(SDF|DFF)", inst.getMaster().getName())
+             and not inst.getName().startswith("spare_")]
     problems = []
     previous = {}
     for flop in flops:

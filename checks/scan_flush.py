@@ -127,9 +127,11 @@ def trace(database, netlist, result):
 
     registers = sorted(inst.getName() for inst in block.getInsts()
                        if REGISTER.match(inst.getMaster().getName()))
-    outside = [name for name in registers if name not in chained]
+    # spare flops stay out of the chains by design
+    spares = [name for name in registers if name.startswith("spare_")]
+    outside = [name for name in registers if name not in chained and not name.startswith("spare_")]
     with open(result, "w") as stream:
-        json.dump({"chains": chains, "registers": len(registers), "outside": outside,
+        json.dump({"chains": chains, "registers": len(registers), "outside": outside, "spares": len(spares),
                    "design": block.getName(), "units": block.getDefUnits()}, stream)
 
 
@@ -372,6 +374,8 @@ def main():
     if traced["outside"]:
         problems.append(f"{len(traced['outside'])} of {traced['registers']} registers are in no chain, "
                         f"for example {traced['outside'][0]}")
+    if traced["spares"]:
+        print(f"{traced['spares']} spare flops left out of the chains")
 
     # shift simulation
     simulation_netlist(netlist, simulated, "_probe" if args.idle_memories else "")

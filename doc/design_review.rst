@@ -218,3 +218,62 @@ was reviewed the same way, and findings E1 to E5 come from that review.
        weights survive. A fault that removes a gate must be caught.
      - scan flush with ``--idle-memories`` on both databases (failing on
        Release 1.0), the reset_packet run, and the faults check at npd_eco1
+
+Release 2.0
+-----------
+
+Release 2.0 implements the Release 1.1 function again on the same outline,
+with the hold buffers removed at their cause and spare cells designed in. Its
+plan was reviewed the same way, and findings F1 to F5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - About 60 spare flops with a tied clock are registers that no clock
+       reaches. Each adds an unclocked clock pin and unconstrained D, SI and
+       SE endpoints, and the constrained check and the early run fail.
+     - high
+     - The spare flops' clock pins are sinks of ``clk_core``, hung on the
+       nearest leaf of the built tree, and not dont_touch. D, SI and SE are
+       tied low and QN is open. Only the spare gates and the tie nets are
+       dont_touch.
+     - the early run on the placed Release 2.0 database, the constrained
+       check at npd_r2, and the spare-cell check, which traces every spare
+       flop's clock to the port
+   * - F2
+     - If recovery had stopped at the Vt mix and the hold buffers were its
+       RVT cells, removing 6,888 of them would leave RVT at 27.6%.
+     - rejected
+     - No fix. Release 1.1 has SLVT 1.0%, LVT 13.2% and RVT 85.8% of 61,756
+       cells, so RVT stays above 84% even if every removed buffer was RVT.
+     - the Vt shares check at both points of the Release 2.0 run
+   * - F3
+     - SDFHx1 at FF needs 7.3 ps SI hold in RVT against 3.9 ps in LVT, so a
+       hop repaired to a small derived margin fails sign-off if its capture
+       flop is swapped to RVT afterwards.
+     - medium
+     - Vt recovery leaves flops, clock gates and clock cells alone, as in
+       Release 1.0. No later step changes a flop's Vt.
+     - sign-off hold at FF in both modes at npd_r2, and the Vt record
+   * - F4
+     - 6,888 BUFx2 save 502 um2 and 50 spare groups add 80 um2, so the
+       first target of 8,050 um2 left 15 um2 for a fresh implementation.
+     - medium
+     - The target is 8,120 um2: Release 1.1 less the removed buffers, plus
+       40 spare groups and 1% of the logic area.
+     - the cell_area_um2 goal at npd_r2
+   * - F5
+     - The kit has no 2:1 multiplexer cell, so a spare group with a MUX2
+       cannot be built.
+     - medium
+     - An AO22x1 with one of the group's inverters forms the multiplexer,
+       and every spare master is named from the kit's LEF.
+     - the spare-cell check, which reads the group contents from the placed
+       and final databases

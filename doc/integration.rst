@@ -699,6 +699,79 @@ additions.
        ``scan_in``, which must be applied as many shift edges before the
        last edge of the load as the position gives.
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cell groups for later changes in metal alone. The
+groups stand on a grid of about 29 x 27 um over the standard-cell area, which
+keeps every row point within 25 um of a group. Grid points that fall on a
+macro, its 1.08 um halo or a hold buffer strip are moved to the nearest free
+rows where the rows around them need a group, and are dropped otherwise. On the
+Release 1.0 floorplan, 11 of the 35 grid points fall on a keep-out, 6 of them
+are moved and 5 dropped. This gives 30 groups, with every row point within
+22.4 um of a group. A group contains 13 cells and takes 1.60 um2, so the
+spares take 48.1 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Master
+     - Count
+     - Use
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - gate
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - gate
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - gate, and the select inverter of a multiplexer
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - gate
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - gate
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 2:1 multiplexer with one of the inverters, since the kit has no MUX2
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - register
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - one tie for the gate inputs, one for the flop inputs
+
+Instances are named ``spare_<group>_<kind><n>`` (``spare_7_nand1``,
+``spare_7_flop0``) and the tie nets ``spare_<group>_tie<n>``. Groups are
+numbered from south to north and from west to east. Every gate input is tied
+low and every gate output is open. The gates, the tie cells and the tie nets
+are dont_touch. The flops are not, because the clock tree builder passes over a
+dont_touch register. Their ``CLK`` is a sink of ``clk_core``, hung on the
+nearest leaf buffer of the ungated tree once the tree is balanced, so that it
+runs free and adds no level to the tree. ``D``, ``SI`` and ``SE`` are tied low
+and ``QN`` is open. The spare flops are in no scan chain and in no SCANDEF.
+
+A metal-only change connects a spare as follows:
+
+#. The dont_touch is cleared on the spare and on its tie net, because
+   OpenROAD refuses to change the connections of a dont_touch instance or
+   net (ODB-0370).
+#. Each input that the change uses is cut from the tie net, and the tie net
+   keeps the unused inputs low. The kit has no high tie in the groups, so an
+   input that must be high is taken from a logic net, or the inputs of a gate
+   are joined (a NAND2 with both inputs joined is an inverter).
+#. The input is routed to its new driver, and the output is routed to its
+   loads, which are cut from their old driver.
+#. For a flop, ``D`` moves from the tie to the logic, and ``SI`` and ``SE``
+   stay tied unless the flop must join a chain, in which case the chain
+   record and the SCANDEF change with it. The clock is already on the tree
+   and needs no change. The flop has only the inverted output ``QN``.
+#. The changed nets are routed and extracted again, and the change is signed
+   off like any ECO.
+
 Open weaknesses
 ---------------
 

@@ -51,17 +51,19 @@ proc read_mode_constraints {mode} {
       lappend ::unmatched_constraints $line
     }
   }
-  if {$mode eq "shift"} {
+  if {$mode eq "shift" && (![info exists ::env(SHIFT_GATE_CASE)] || $::env(SHIFT_GATE_CASE))} {
     release_clock_gates
   }
   return [llength $::unmatched_constraints]
 }
 
-# In shift mode scan_en holds every clock gate open through its test enable,
-# and OpenSTA then passes no clock edge through the gate, so the registers
-# behind it go untimed. The flow's own sessions hold the gates' SE pins at 0
-# instead, which lets the clock through with the same arcs. Sign-off reads
-# the SDC as written and times those registers itself.
+# Where the shift constraints hold scan_en at 1, every clock gate is open
+# through its test enable, and OpenSTA then passes no clock edge through the
+# gate, so the registers behind it go untimed. The flow's own sessions hold
+# the gates' SE pins at 0 instead, which lets the clock through with the
+# same arcs. Sign-off reads the SDC as written and times those registers
+# itself. Constraints that time scan_en as an input need no such case
+# (SHIFT_GATE_CASE = 0).
 proc release_clock_gates {} {
   suppress_message STA 1521
   foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {

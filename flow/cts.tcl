@@ -125,10 +125,20 @@ proc build_levels {points levels} {
   return [drive_points $roots $::env(CTS_BRANCH_BUFFER)]
 }
 
+# A leaf with few sinks takes a smaller buffer, which draws less power.
+proc leaf_master {count} {
+  foreach {limit master} $::env(CTS_LEAF_SIZES) {
+    if {$count <= $limit} {
+      return $master
+    }
+  }
+  return $::env(CTS_LEAF_BUFFER)
+}
+
 proc build_subtree {points} {
   set leaves {}
   foreach cluster [cluster_points $points] {
-    lappend leaves [drive_points $cluster $::env(CTS_LEAF_BUFFER)]
+    lappend leaves [drive_points $cluster [leaf_master [llength $cluster]]]
   }
   set levels 0
   while {pow($::env(CTS_FANOUT), $levels) < [llength $leaves]} {
@@ -140,6 +150,18 @@ proc build_subtree {points} {
 # sinks of each clock gate, and the free registers
 set clock_net [[$block findBTerm clk_core] getNet]
 $clock_net setSigType CLOCK
+
+# Spare flops join the tree at its nearest leaf once it is balanced, so
+# that they add no level to it.
+set spare_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    lappend spare_clocks $iterm
+  }
+}
+foreach iterm $spare_clocks {
+  $iterm disconnect
+}
 set groups {}
 set free_points {}
 foreach iterm [$clock_net getITerms] {
@@ -310,6 +332,16 @@ dict for {name net_name} $macro_clocks {
     utl::error FLW 40 "no branch of $net_name found for $name"
   }
 
+  # A memory clock taken some levels above the leaves arrives earlier,
+  # which its inputs' 50 ps of hold time can use.
+  for {set level 0} {$level < $::env(CTS_MACRO_LEVELS)} {incr level} {
+    set driver [[$best getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set best [[$driver findITerm A] getNet]
+  }
+
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
   set macro_net [odb::dbNet_create $block clknet_macro_$index]
   $macro_net setSigType CLOCK
@@ -318,8 +350,26 @@ dict for {name net_name} $macro_clocks {
   $pin connect $macro_net
   set offset [dbu [expr {$::env(FP_MACRO_HALO) + 0.5}]]
   set buffer_x [expr {[$inst getOrient] eq "MY" ? $pin_x + $offset : $pin_x - $offset - [$buffer_master getWidth]}]
-  $buffer setLocation $buffer_x $pin_y
+  set buffer_y $pin_y
+
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
+
+  # A net above the leaves is tapped by a buffer beside its driver, and
+  # the tap drives the buffer at the memory, so that the long wire to the
+  # memory neither loads the branch nor hangs on the memory's own buffer.
+  if {$::env(CTS_MACRO_LEVELS) > 0} {
+    set tap [odb::dbInst_create $block $buffer_master clkbuf_macro_tap_$index]
+    set tap_net [odb::dbNet_create $block clknet_macro_tap_$index]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm A] disconnect
+    [$tap findITerm A] connect $best
+    [$tap findITerm Y] connect $tap_net
+    [$buffer findITerm A] connect $tap_net
+    lassign [legal_point {*}[center [[$best getFirstOutput] getInst]]] tap_x tap_y
+    $tap setLocation $tap_x $tap_y
+    $tap setPlacementStatus PLACED
+  }
   lappend macro_lines [format "%-40s %-16s %-32s %6.1f um" $name [$buffer getName] [$best getName] [microns $best_distance]]
   incr index
 }
@@ -367,6 +417,23 @@ dict for {name points} $groups {
   }
 }
 
+# The memories' inputs need about 50 ps of hold and have several hundred
+# ps of setup slack, so the memories can be left out of the balance and
+# clocked ahead of the registers.
+if {$::env(CTS_MACRO_UNBALANCED)} {
+  dict for {name unit} $units {
+    set registers 0
+    foreach iterm [lindex $unit 1] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      dict unset units $name
+    }
+  }
+}
+
 # Every unit whose latest sink is early by a delay step or more gets delay
 # buffers in front of it. The step is taken on the long side of the
 # buffer's delay, so that no unit passes the latest one.
@@ -411,6 +478,58 @@ lappend balance_lines [format "%-28s %d" "clock tree buffers" $buffer_index]
 
 detailed_placement
 
+# Only leaves of the ungated tree take spare flops, so that a flop put to
+# use later has a free-running clock.
+proc ungated {inst} {
+  while {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set inst [[$net getFirstOutput] getInst]
+  }
+  return 0
+}
+
+set leaf_nets {}
+if {[llength $spare_clocks] > 0} {
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [drives_registers $net] && [ungated $inst]} {
+        lappend leaf_nets [list $net {*}[center $inst]]
+      }
+    }
+  }
+}
+set spare_distance 0
+foreach iterm $spare_clocks {
+  lassign [center [$iterm getInst]] x y
+  set best ""
+  set best_distance Inf
+  foreach leaf $leaf_nets {
+    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best [lindex $leaf 0]
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  set spare_distance [expr {max($spare_distance, $best_distance)}]
+}
+if {[llength $spare_clocks] > 0} {
+  lappend balance_lines [format "%-28s %d, at most %.1f um from the leaf buffer" "spare flops on free leaves" \
+    [llength $spare_clocks] [microns $spare_distance]]
+}
+
+# Chains stitched again in the order of the tree, so that most scan hops
+# run between flops of one leaf.
+set restitch_lines {}
+if {$::env(CTS_SCAN_RESTITCH)} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+  set restitch_lines [restitch_chains $build/scan_chains.txt]
+}
+
 # Port budgets count from the mean clock arrival from here on.
 read_mode_constraints func
 set_clocked_parasitics
@@ -421,6 +540,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
+repair_shift_hold $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
 
 detailed_placement
 mirror_cells
@@ -455,5 +575,5 @@ global_connect
 
 tee -variable latency -quiet {report_clock_latency}
 tee -variable skew -quiet {report_clock_skew}
-write_summary cts [concat $group_lines $balance_lines $macro_lines $trunk_lines [list "" $latency $skew]]
+write_summary cts [concat $group_lines $balance_lines $restitch_lines $macro_lines $trunk_lines [list "" $latency $skew]]
 write_stage cts

@@ -25,6 +25,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
+repair_shift_hold $::env(GRT_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_incremental_congestion.rpt
 read_mode_constraints func

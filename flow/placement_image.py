@@ -23,7 +23,9 @@ UNIT_COLORS = [
     (156, 117, 95), (237, 201, 72), (242, 142, 43), (118, 183, 178), (78, 121, 167),
     (23, 190, 207), (188, 189, 34),
 ]
+SPARE_COLOR = (230, 0, 0)
 TOOL_CLASSES = [
+    ("spare cells", SPARE_COLOR),
     ("clock tree", (0, 0, 0)),
     ("hold buffers", (150, 150, 150)),
     ("repair buffers", (95, 95, 95)),
@@ -129,6 +131,8 @@ def tool_class(inst):
     if kind in ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"):
         return "taps"
     name = inst.getName()
+    if name.startswith("spare_"):
+        return "spare cells"
     if inst.getSourceType() == "TIMING" and name.startswith("hold"):
         return "hold buffers"
     if inst.getSourceType() == "TIMING" and not kind.startswith("CORE_TIE"):
@@ -393,6 +397,21 @@ def main():
             text_width, text_height = text_height, text_width
         draw_text(pixels, label, (left + right - text_width) // 2,
                   (top_row + bottom_row - text_height) // 2, OUTLINE, vertical)
+
+    # spare groups, ringed so that they show at this scale
+    spare_groups = collections.defaultdict(list)
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_"):
+            spare_groups[inst.getName().split("_")[1]].append(inst.getBBox())
+    pad = int(round(4 / scale))
+    for boxes in spare_groups.values():
+        x1 = min(box.xMin() for box in boxes) - pad
+        y1 = min(box.yMin() for box in boxes) - pad
+        x2 = max(box.xMax() for box in boxes) + pad
+        y2 = max(box.yMax() for box in boxes) + pad
+        rectangle(x1, y1, x2, y2, SPARE_COLOR, fill=False)
+        step = int(round(1 / scale))
+        rectangle(x1 + step, y1 + step, x2 - step, y2 - step, SPARE_COLOR, fill=False)
 
     rectangle(die.xMin(), die.yMin(), die.xMax(), die.yMax(), OUTLINE, fill=False)
 

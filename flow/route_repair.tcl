@@ -68,7 +68,7 @@ set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 # get a stronger driver of the same flavor, a step a pass.
 set stronger {}
 foreach flavor $::env(LIB_FLAVORS) {
-  foreach {weaker next} {BUFx12f BUFx16f BUFx16f BUFx24} {
+  foreach {weaker next} {BUFx4f BUFx6f BUFx6f BUFx12f BUFx12f BUFx16f BUFx16f BUFx24} {
     dict set stronger ${weaker}_ASAP7_75t_$flavor ${next}_ASAP7_75t_$flavor
   }
 }
@@ -148,6 +148,7 @@ lappend lines [format "%-28s %d" "clock leaves split" $index]
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION) {*}$repair_options
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION) {*}$repair_options
+repair_shift_hold $::env(ECO_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION) {*}$repair_options
 detailed_placement
 set violations [check_placement -verbose -report_file_name $build/reports/route_repair_violations.txt]
 if {$violations > 0} {

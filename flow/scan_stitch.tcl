@@ -161,6 +161,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend summary [format "chain %d  %-12s %-12s %5d flops" $chain [$scan_in getName] [$scan_out getName] [llength $order]]
 }
 close $record
+
+# spare cells, outside the chains
+if {$::env(SPARE_PITCH) > 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+  lappend summary {*}[insert_spare_groups]
+}
 global_connect
 
 write_summary scan_stitch $summary

@@ -6,10 +6,12 @@ BUILD ?= build
 NETLIST ?= build/synth/npd.v
 SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
+SHIFT_GATE_CASE ?= 1
 
 # libraries
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_CORNER = SS
+LIB_FIRST_CORNER =
 LIB_FLAVORS = L R SL
 MACRO_MASTERS = fakeram7_64x256 fakeram7_256x32
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* *_R *_SL
@@ -38,6 +40,13 @@ ROUTING_CLOCK_LAYERS = M5-M7
 SCAN_CHAINS = 8
 SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
+# spare cells, none in Release 1.0
+SPARE_PITCH = 0
+SPARE_COVERAGE = 25
+SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+SPARE_GATES = NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1
+SPARE_FLOPS = SDFHx1_ASAP7_75t_R 2
+
 # global placement
 GPL_DENSITY = 0.60
 GPL_PAD_SITES = 1
@@ -54,6 +63,7 @@ CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 CTS_TRUNK_SEGMENT = 90
 CTS_BRANCH_BUFFER = BUFx16f_ASAP7_75t_SL
 CTS_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
+CTS_LEAF_SIZES =
 CTS_CLUSTER_SIZE = 40
 CTS_CLUSTER_DIAMETER = 20
 CTS_FANOUT = 4
@@ -64,6 +74,10 @@ CTS_DELAY_STEP = 22
 CTS_SETUP_MARGIN = 10
 CTS_HOLD_MARGIN = 5
 CTS_MAX_UTILIZATION = 80
+CTS_SCAN_RESTITCH = 0
+CTS_SHIFT_REPAIR = 0
+CTS_MACRO_LEVELS = 0
+CTS_MACRO_UNBALANCED = 0
 
 # global routing
 GRT_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -77,7 +91,7 @@ ECO_CORNERS = SS TT FF
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 20
 # The leaves are repaired before the reroute, which moves clock-pin slew by
-# several ps, and sign-off's extraction reads about 10% above the flow's.
+# several ps.
 ECO_CLOCK_SLEW = 52
 
 # Vt recovery on the routed database

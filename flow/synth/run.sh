@@ -11,13 +11,14 @@ if [[ -z ${SYNTH_FILES:-} ]]; then
 fi
 export SYNTH_FILES
 
-# the top level goes to build/synth, a unit synthesized alone below it
+# the top level goes to the synthesis root, a unit synthesized alone below it
+SYNTH_ROOT=${SYNTH_ROOT:-build/synth}
 if [[ $SYNTH_TOP == npd ]]; then
-    export SYNTH_OUT=build/synth
+    export SYNTH_OUT=$SYNTH_ROOT
 else
-    export SYNTH_OUT=build/synth/$SYNTH_TOP
+    export SYNTH_OUT=$SYNTH_ROOT/$SYNTH_TOP
 fi
-export SYNTH_LIB_DIR=build/synth/lib
+export SYNTH_LIB_DIR=$SYNTH_ROOT/lib
 mkdir -p "$SYNTH_OUT" "$SYNTH_LIB_DIR"
 rm -f "$SYNTH_OUT/$SYNTH_TOP.v" "$SYNTH_OUT/cells.txt" "$SYNTH_OUT/timing.txt"
 
@@ -35,7 +36,7 @@ done
 # Yosys caches the Liberty it merges for ABC under TMPDIR with a key that
 # ignores the order of the files, so one run with a bad order spoils every
 # later run on the same files. Each run starts with an empty cache of its own.
-export TMPDIR=$PWD/build/synth/tmp/$SYNTH_TOP
+export TMPDIR=$PWD/$SYNTH_ROOT/tmp/$SYNTH_TOP
 rm -rf "$TMPDIR"
 mkdir -p "$TMPDIR"
 
