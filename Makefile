@@ -165,6 +165,7 @@ signoff-releases-1:
 .PHONY: signoff-release-1.0 signoff-release-1.1
 signoff-release-1.0:
 	@status=0; \
+	$(MAKE) --no-print-directory release-1.0-hashes || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -204,6 +205,13 @@ vt-record: $(BUILD)/route_repair.odb $(BUILD)/final.odb
 	@cat $(BUILD)/reports/vt_record.md
 
 own-checks: $(OWN_CHECKS)
+
+# Release 1.0 as released: every stage output against the recorded hashes
+.PHONY: release-1.0-hashes
+release-1.0-hashes: $(BUILD)/final.gds
+	$(PIN_CPUS) $(PYTHON) scripts/stage_hashes.py $(BUILD) --record eco/eco1/release_1.0_stages.txt > $(BUILD)/logs/release_1.0_hashes.log 2>&1 \
+	  || { grep -E "DIFFERS|FAIL" $(BUILD)/logs/release_1.0_hashes.log; exit 1; }
+	@tail -n 1 $(BUILD)/logs/release_1.0_hashes.log
 
 reset-x-sim:
 	$(PYTHON) checks/reset_x_sim.py

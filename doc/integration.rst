@@ -745,7 +745,7 @@ spares take 48.1 um2 in all.
      - one tie for the gate inputs, one for the flop inputs
 
 Instances are named ``spare_<group>_<kind><n>`` (``spare_7_nand1``,
-``spare_7_flop0``) and the tie nets ``spare_<group>_tie<n>``. Groups are
+``spare_7_flop0``) and the tie nets ``spare_<group>_low<n>``. Groups are
 numbered from south to north and from west to east. Every gate input is tied
 low and every gate output is open. The gates, the tie cells and the tie nets
 are dont_touch. The flops are not, because the clock tree builder passes over a

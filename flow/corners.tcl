@@ -44,7 +44,9 @@ proc set_clocked_parasitics {} {
 
 # Hold in mode shift, where scan_en is timed at the scan enables, the clock
 # gates' test enables and the memory gates. The functional constraints are
-# read again afterwards, with scan_en free as the repair had it.
+# read again afterwards. They leave the shift input delay on scan_en in
+# place, since OpenSTA cannot unset a delay with a reference pin, so scan_en
+# stays at its functional constant from here on.
 proc repair_shift_hold {margin args} {
   if {!$::env(CTS_SHIFT_REPAIR)} {
     return
@@ -52,5 +54,4 @@ proc repair_shift_hold {margin args} {
   read_mode_constraints shift
   repair_timing -hold -hold_margin $margin {*}$args
   read_mode_constraints func
-  unset_case_analysis [get_ports scan_en]
 }

@@ -37,6 +37,12 @@ R2_CTS_HOLD_MARGIN = 5
 R2_GRT_HOLD_MARGIN = 5
 R2_ECO_HOLD_MARGIN = 13
 
+# The HB delay cells stay on the don't-use list of Release 1.0. The hold
+# repair takes one buffer master for every repair, so they could not be
+# kept to the paths that need more than one buffer's delay, and with BUFx2
+# alone the repair stays well under its target of 1,500 cells. No trial
+# route of them was made.
+
 R2_MAKE = $(MAKE) --no-print-directory $(R2_SETTINGS)
 
 # the fresh synthesis of the patched copy
@@ -71,8 +77,9 @@ r2-own-checks: r2-final
 # The own checks of Release 2.0 must fail on bad inputs: spare groups with
 # a group removed, an input left open or a flop clock cut, and the hold
 # cells of Release 1.0.
-r2-planted: r2-final final
+r2-planted: r2-final
 	$(R2_MAKE) r2-planted-checks
+	@test -s build/final.odb || { echo "r2-planted: build/final.odb of Release 1.0 is missing, make final first"; exit 1; }
 	@$(OPENROAD_PYTHON) checks/hold_cells.py build/final.odb --max $(R2_HOLD_CELLS_MAX) > $(R2)/logs/planted_hold_cells.log 2>&1 \
 	  && { echo "r2-planted: the Release 1.0 hold cells passed"; exit 1; } || true
 	@grep -E "^FAIL" $(R2)/logs/planted_hold_cells.log || { echo "r2-planted: no hold cell failure reported"; exit 1; }

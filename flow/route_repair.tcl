@@ -185,6 +185,8 @@ read_mode_constraints func
 write_stage route_repair
 
 read_extracted route_repair_after
-unset_case_analysis [get_ports scan_en]
+if {!$::env(CTS_SHIFT_REPAIR)} {
+  unset_case_analysis [get_ports scan_en]
+}
 lappend lines {*}[slack_lines after]
 write_summary route_repair [concat [list [format "%-28s %d" "nets changed by the repair" $touched] ""] $lines]

@@ -424,7 +424,7 @@ proc insert_spare_groups {} {
     set tie_insts [lrange $insts end-[expr {[llength $ties] - 1}] end]
     set serial 0
     foreach pins $ties tie_inst $tie_insts {
-      set net [odb::dbNet_create $block spare_${group}_tie$serial]
+      set net [odb::dbNet_create $block spare_${group}_low$serial]
       incr serial
       [$tie_inst findITerm $tie_pin] connect $net
       foreach pin $pins {

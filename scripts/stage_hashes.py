@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Usage: stage_hashes.py BUILD [BUILD]
+"""Usage: stage_hashes.py BUILD [BUILD | --record LIST]
 
 Prints a SHA-256 for every stage output of a build: the database, a DEF
 written from it, the SDC, the stage reports and the other written files.
 With two builds, compares them file by file and fails on any difference.
+With a recorded list, compares the files that it names.
 """
 
 import hashlib
@@ -90,7 +91,33 @@ def hashes(build):
     return found
 
 
+# A build against a recorded list: every recorded file must be there with
+# its hash. Files that the list does not name are left out.
+def compare_record(build, record):
+    recorded = {}
+    with open(record) as stream:
+        for line in stream:
+            if line.startswith("#") or not line.strip():
+                continue
+            value, name = line.rstrip("\n").split("  ", 1)
+            recorded[name] = value
+    if not recorded:
+        fail(f"{record} lists no file")
+    found = hashes(build)
+    differ = 0
+    for name, value in recorded.items():
+        state = "same" if found.get(name) == value else "DIFFERS"
+        differ += state != "same"
+        print(f"{state:8} {value[:16]:16} {found.get(name, 'missing')[:16]:16} {name}")
+    if differ:
+        fail(f"{differ} of {len(recorded)} recorded files differ")
+    print(f"PASS stage_hashes: {len(recorded)} recorded files equal")
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[2] == "--record":
+        compare_record(sys.argv[1], sys.argv[3])
+        return
     if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
     runs = [hashes(build) for build in sys.argv[1:]]

@@ -39,7 +39,7 @@ def remove_group(block):
     for inst in members[number]:
         inst.setDoNotTouch(False)
         for iterm in inst.getITerms():
-            if iterm.getNet() is not None and iterm.getNet().getName().startswith(f"spare_{number}_tie"):
+            if iterm.getNet() is not None and iterm.getNet().getName().startswith(f"spare_{number}_low"):
                 nets.add(iterm.getNet().getName())
     for name in nets:
         net = block.findNet(name)
