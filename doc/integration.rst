@@ -19,9 +19,18 @@ Release 1.1 is an ECO on the Release 1.0 layout that changes scan alone.
 ``scan_en`` now keeps the eight SRAM macros deselected while the chains shift,
 and it is timed as an input in mode shift (Scan). Its sign-off holds the pins,
 the outline, the placement and the clock tree to those of Release 1.0, and
-Release 1.0 stays buildable as released. These notes hold for both releases
-except where one is named, and their figures are those of the Release 1.0
-release run unless they are marked as Release 1.1.
+Release 1.0 stays buildable as released.
+
+Release 2.0 is a second layout of the Release 1.1 function on the same
+outline, with the same ports, pin slots and power grid. Its chains are
+stitched again in the order of the clock tree, its memories are clocked
+ahead of the registers, it carries about a tenth of the hold buffers of
+Release 1.1, and it holds spare cells for metal-only changes (Spare cells).
+Its views are built from its own database in build/r2/views.
+
+These notes hold for every release except where one is named, and their
+figures are those of the Release 1.0 release run unless they are marked as
+Release 1.1 or 2.0.
 
 Ports
 -----
@@ -110,6 +119,15 @@ derates, for a rising and a falling edge at the pin.
    * - sign-off, mean arrival at the registers
      - 265.1
      - 178.1
+
+In Release 2.0 the memories take their clock two levels above the leaves of
+the tree and are not balanced with the registers, so that their 50 ps input
+hold needs no buffers. They are clocked about 75 ps ahead of the registers'
+mean arrival at SS, which sets the models' minimum latency. From the Release
+2.0 release run: Liberty latency, rise, 193.7 to 284.5 ps at SS and 133.1 to
+199.3 ps at FF; clock tree check, insertion and skew at the registers, 295.0
+and 39.2 ps at SS and 204.1 and 31.6 ps at FF; sign-off's mean arrival at the
+registers, 268.7 ps at SS and 180.1 ps at FF.
 
 The model latency is a scalar for an ideal edge at the pin. The final timing
 report keeps the BUFx4_ASAP7_75t_R that the constraints place in front of
@@ -406,7 +424,10 @@ their order changes with every layout. The flow records the order of each
 build in ``scan_chains.txt`` in its build folder (chain, position, instance and
 inversion), and the same order can be traced in the final netlist. The ECO of
 Release 1.1 keeps the chains of Release 1.0 and hands their order over as a
-SCANDEF (Hand-off views).
+SCANDEF (Hand-off views). Release 2.0 stitches each chain again after the
+clock tree, with the same flops, ports, lengths and inversion rule, so that
+consecutive flops share a leaf buffer where they can. Its SCANDEF and ATPG
+cell constraints come from its own database.
 
 .. list-table::
    :header-rows: 1
@@ -706,11 +727,12 @@ Release 2.0 carries spare cell groups for later changes in metal alone. The
 groups stand on a grid of about 29 x 27 um over the standard-cell area, which
 keeps every row point within 25 um of a group. Grid points that fall on a
 macro, its 1.08 um halo or a hold buffer strip are moved to the nearest free
-rows where the rows around them need a group, and are dropped otherwise. On the
-Release 1.0 floorplan, 11 of the 35 grid points fall on a keep-out, 6 of them
-are moved and 5 dropped. This gives 30 groups, with every row point within
-22.4 um of a group. A group contains 13 cells and takes 1.60 um2, so the
-spares take 48.1 um2 in all.
+rows where the rows around them need a group, and are dropped otherwise. On
+the floorplan, which Release 2.0 shares with Release 1.0, 11 of the 35 grid
+points fall on a keep-out, 6 of them are moved and 5 dropped. This gives 30
+groups, and in the Release 2.0 release run every row point lies within
+22.3 um of a group, in the placed and in the final database. A group contains
+13 cells and takes 1.60 um2, so the spares take 48.1 um2 in all.
 
 .. list-table::
    :header-rows: 1
@@ -790,12 +812,16 @@ Open weaknesses
   no other shape there.
 - No ATPG patterns are handed over, only the SCANDEF and the ATPG cell
   constraints.
-- The layout holds 8,388 BUFx2 hold buffers (13.6% of the cells), and 6,937
-  of them lead to a scan flop's SI pin, so most delay scan hops. The HB delay
-  cells of the kit are barred by the don't-use list of the flow, so hold
-  repair uses BUFx2 buffers.
-- The layout has no spare cells, so a later change cannot be made in metal
-  alone.
+- Releases 1.0 and 1.1 hold 8,388 BUFx2 hold buffers (13.6% of the cells),
+  and 6,937 of them lead to a scan flop's SI pin. Release 2.0 holds 867, 215
+  of them ahead of an SI pin. The HB delay cells of the kit stay barred by the
+  don't-use list of the flow, so hold repair uses BUFx2 buffers.
+- Releases 1.0 and 1.1 have no spare cells, so a later change to them cannot
+  be made in metal alone. In Release 2.0 the spare flops hang on leaves of
+  the ungated tree up to 84 um away, so a change that uses one must check that
+  leaf's slew and skew again.
+- Release 2.0 draws 65.90 mW at TT with the workload's activity, 0.10 mW
+  under its target, and the figure rests on the memories' estimated power.
 - The SRAM macros are empty in the GDS and typical-only in timing and power, so
   chip DRC and LVS treat them as black boxes and their timing, power and IR
   figures are estimates.

@@ -18,7 +18,7 @@ R2_SETTINGS = BUILD=$(R2) NETLIST=$(R2_NETLIST) \
   CTS_SCAN_RESTITCH=1 CTS_SHIFT_REPAIR=1 CTS_MACRO_LEVELS=$(R2_MACRO_LEVELS) CTS_MACRO_UNBALANCED=1 CTS_LEAF_SIZES='$(R2_LEAF_SIZES)' \
   SPARE_PITCH=$(R2_SPARE_PITCH) \
   CTS_HOLD_MARGIN=$(R2_CTS_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R2_GRT_HOLD_MARGIN) ECO_HOLD_MARGIN=$(R2_ECO_HOLD_MARGIN) \
-  RECORDS_RUN=build/signoff/npd_r2 VT_RECORD_CONFIG=signoff/npd_r2.toml VT_RECORD_REPORT=build/signoff/npd_r2/report.json
+  RECORDS_RUN=build/signoff/npd_r2 RECORDS_DATABASE=$(R2)/final.odb RECORDS_REGISTERS=$(R2)/synth/registers.txt VT_RECORD_CONFIG=signoff/npd_r2.toml VT_RECORD_REPORT=build/signoff/npd_r2/report.json
 
 # a grid that keeps every row point within 25 um of a group
 R2_SPARE_PITCH = 30
@@ -89,7 +89,7 @@ r2-planted-spares: r2-place
 	$(R2_MAKE) r2-planted-checks
 
 r2-records: r2-final
-	$(R2_MAKE) vt-record records
+	$(R2_MAKE) vt-record records r2-scan-en-tree
 
 r2-function: eco1-src
 	signoff run signoff/npd_r2.toml --only lock,design -j 3 --out build/signoff/r2_function
@@ -106,7 +106,17 @@ r2-signoff-run: r2-views
 	$(PIN_CPUS) signoff run signoff/npd_r2.toml --release --out build/signoff/npd_r2 -j $(SIGNOFF_JOBS)
 
 # Below, BUILD is build/r2.
-.PHONY: r2-scan-views r2-checks r2-planted-checks
+.PHONY: r2-scan-views r2-checks r2-planted-checks r2-scan-en-tree
+# the scan_en tree in mode shift at both ends of the range, one corner a
+# session
+r2-scan-en-tree: $(BUILD)/final.odb $(BUILD)/final.spef scripts/scan_en_tree.tcl
+	@rm -f $(BUILD)/reports/scan_en_tree.txt
+	@for corner in SS FF; do \
+	  LIB_CORNER=$$corner SCAN_EN_ODB=$(BUILD)/final.odb SCAN_EN_SPEF=$(BUILD)/final.spef $(OPENROAD) scripts/scan_en_tree.tcl \
+	    > $(BUILD)/logs/scan_en_tree_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/scan_en_tree_$$corner.log; exit 1; }; \
+	  grep -A 4 '^scan_en tree' $(BUILD)/logs/scan_en_tree_$$corner.log >> $(BUILD)/reports/scan_en_tree.txt; \
+	done
+	@cat $(BUILD)/reports/scan_en_tree.txt
 r2-planted-checks: $(BUILD)/detail_place.odb
 	@mkdir -p $(BUILD)/planted
 	$(PIN_CPUS) $(OPENROAD_PYTHON) tests/faults/spare_faults.py $< $(BUILD)/planted/spares

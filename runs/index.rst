@@ -148,3 +148,43 @@ reached (taps included after the floorplan).
      - 0
      - 8,457.0
      - eco1_release_run
+   * - Release 2.0 trace on the Release 1.0 databases
+     - ``a99383d``
+     - clock tree stage before its hold repair, and the routed database
+     - not timed
+     - n/a
+     - 2,182 endpoints below 5 ps at FF before repair
+     - n/a
+     - n/a
+     - n/a
+     - r2_trace
+   * - Release 2.0 development build A
+     - before ``39e4f50``
+     - route and finish, sign-off without the release bars
+     - +26.4 ps (shift +401.1 ps)
+     - 0
+     - +12.2 ps
+     - 0
+     - 0
+     - 8,002.8
+     - r2_release_run
+   * - Release 2.0 development build B, leaves sized to their load
+     - before ``39e4f50``
+     - route and finish, power at sign-off
+     - +30.5 ps (shift +499.1 ps)
+     - 0
+     - +11.7 ps
+     - 0
+     - 0
+     - 7,974.7
+     - r2_release_run
+   * - Release 2.0 release run
+     - ``39e4f50``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS at npd, npd_eco1 and npd_r2
+     - +30.5 ps (shift +502.8 ps)
+     - 0
+     - +11.7 ps (FF)
+     - 0
+     - 0
+     - 7,974.7
+     - r2_release_run

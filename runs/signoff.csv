@@ -25,3 +25,16 @@ npd_eco1,setup_slack_ns,0.030723
 npd_eco1,synth_cells,53904
 npd_eco1,timed_endpoints,39659
 npd_eco1,wire_length_um,428727
+npd_r2,bench_round_cycles,751
+npd_r2,cell_area_um2,7974.66
+npd_r2,core_area_um2,27425
+npd_r2,die_area_um2,28904.4
+npd_r2,excepted_endpoints,0
+npd_r2,exceptions,1
+npd_r2,hold_slack_ns,0.011671
+npd_r2,period_ns,1
+npd_r2,power_mw,65.8995
+npd_r2,setup_slack_ns,0.030456
+npd_r2,synth_cells,54238
+npd_r2,timed_endpoints,39659
+npd_r2,wire_length_um,422499

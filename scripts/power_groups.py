@@ -111,8 +111,9 @@ def read_instances(path):
                 values = [float(fields[index[column]]) for column in COLUMNS[2:]]
             except ValueError:
                 fail(f"{path}:{number}: cannot read the power values")
-            if not all(math.isfinite(value) and value >= 0.0 for value in values):
-                fail(f"{path}:{number}: power not a finite positive number")
+            # internal power can be slightly negative in NLDM tables
+            if not all(math.isfinite(value) for value in values):
+                fail(f"{path}:{number}: power not a finite number")
             internal, switching, leakage, total = values
             if abs(internal + switching + leakage - total) > 1e-6 * max(total, 1e-12):
                 fail(f"{path}:{number}: internal, switching and leakage do not add up to total_w")

@@ -8,249 +8,120 @@ centered two rounds back on an 8 x 31 multiply-accumulate array fed by four
 residual syndromes (64-bit stream) and the corrections (32-bit stream). It is
 implemented flat on ASAP7 at 1.0 GHz in the slow corner.
 
-<img src="runs/placement_release_run.png" width="480" alt="placement by unit">
+<img src="runs/placement_r2_release_run.png" width="480" alt="Release 2.0 placement by unit">
 
-Placement of the release run by unit (drawn by flow/placement_image.py; the
-M8 and M9 mesh and the routing are left out): activation SRAMs in the west
-band beside the window logic, weight SRAM columns either side of the array,
-and the requantization, decision and configuration logic in the middle of the
-array. The routed layout is in runs/release_run.rst.
+Release 2.0 placement by unit, with the 30 spare groups ringed in red (drawn
+by flow/placement_image.py). The routed layout is in
+runs/r2_release_run.rst.
 
-**Release 1.1** is an ECO on the Release 1.0 layout for scan test. Each
-SRAM macro's `ce_in` and `we_in` now pass through a gate that holds them low
-while `scan_en` is 1, so a scan shift neither reads nor writes the memories,
-and mode shift times `scan_en` under the shift port budget. The RTL, bench
-and constraint changes are one patch, eco/eco1/eco1.patch, which make applies
-to a copy, and a scripted ECO stage adds 43 cells to the routed Release 1.0
-database without moving, resizing or removing any of its cells. The hand-off
-adds the chain order as a SCANDEF and the ATPG cell constraints. Its figures
-come from the Release 1.1 release run of commit `c2424f8`
-(runs/eco1_release_run.rst), which gave SIGNOFF PASS
-at npd and at npd_eco1 with the release bars.
+**Release 2.0** is a second implementation of the Release 1.1 function on the
+same outline. It keeps the RTL, bench and constraints of Release 1.1 (the
+patched copy that `make eco1-src` writes, synthesized afresh) and changes the
+flow where the hold buffers of Release 1.1 came from: the scan chains are
+stitched again after the clock tree in its order, the memories are clocked
+ahead of the registers that feed them, and the route repair's hold margin is
+derived from the slack that its re-route moves, in place of a flat 20 ps. It
+adds 30 groups of spare cells for later metal-only changes. The trace that
+chose these fixes is runs/r2_trace.rst.
 
-**Release 1.0** is still built exactly: rtl/, tb/, constraints/ and flow/ are
-as released, and `make final` rebuilds its database bit for bit (its stage
-hashes are in eco/eco1/release_1.0_stages.txt, and the ECO stage refuses any
-other start). Its figures below are those of its release run, one
-`make signoff NUM_THREADS=8 CPUS=0-6 RECORD=1` on a clean checkout of commit
-`19d1787` (runs/release_run.rst), and the Release 1.1 release run gave the
-same figures for it again.
+**Releases 1.0 and 1.1** stay buildable and are signed off beside it by
+`make signoff`. Release 1.0's databases are rebuilt bit for bit (its stage
+hashes are in eco/eco1/release_1.0_stages.txt; one SDC differs in the order
+of two lines, under What is open), and Release 1.1 is the scan-shift ECO on
+its final database. Their targets, figures and records are in
+runs/releases_1.0_1.1.md.
 
-## Targets and results
+## Targets and results of Release 2.0
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Round time, sustained workload | at most 780 cycles | 751 cycles | bench run `test=workload` |
-| Synthesized cells | about 49,000 (estimate) | 53,880 at 31 lanes | sign-off `size` |
-| Die area | at most 28,905 um2 | 28,904.4 um2 (207.468 x 139.320 um) | sign-off goal `die_area_um2` |
-| Setup at SS, TT and FF, both modes | met | +30.7 ps worst (func, SS) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | met | +10.7 ps worst (FF) | sign-off `slack` |
-| Clock insertion at SS | at most 350 ps | 294.5 ps | checks/clock_tree.tcl |
-| Clock skew at SS | at most 80 ps | 46.2 ps | checks/clock_tree.tcl |
-| Clock-pin slew at TT | at most 60 ps | 36.6 ps | sign-off `clocks` |
-| Port registers from the mean clock arrival | at most 50 ps | 21.6 ps | sign-off `clocks` |
-| Static IR drop | 3% per rail | 1.01% | sign-off `ir` |
-| DRC, LVS | clean | clean (the ASAP7 LEF has no antenna rules) | sign-off `drc`, `lvs` |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.0%, LVT 13.2%, RVT 85.8% | checks/vt_share.py |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | sign-off `coverage` |
-| Scan flush, 8 chains | every chain shifts | 7,394 flops, no mismatch | checks/scan_flush.py |
-| Four-state reset simulation | no control output unknown | passed | checks/reset_x_sim.py |
+The figures come from the Release 2.0 release run of commit `39e4f50`
+(runs/r2_release_run.rst), the sign-off command at level npd_r2 unless
+another source is named.
 
-The synthesized count is 10% over the specification's estimate, which bounds
-nothing. The design is built at 31 lanes because 28 lanes, the width nearest
-the estimate, takes 831 cycles a round against the 780 that the
-specification allows (runs/lane_count.rst).
-
-Setup and hold WNS of the release run by mode and corner, from the sign-off
-timing reports (`make records`, scripts/timing_record.py):
-
-| Mode | Corner | Setup WNS | Hold WNS |
-|---|---|---|---|
-| func | SS | +30.7 ps | +29.5 ps |
-| func | TT | +222.2 ps | +18.5 ps |
-| func | FF | +293.9 ps | +10.7 ps |
-| shift | SS | +2,492.4 ps | +29.5 ps |
-| shift | TT | +2,622.2 ps | +18.5 ps |
-| shift | FF | +2,693.9 ps | +10.7 ps |
-
-The worst path of each mode, corner and side, in the timer's own lines, is
-in runs/release_timing_paths.md, and runs/release_run.rst says what would be
-tried next on each.
-
-## Release 1.1: the scan-shift ECO
-
-| Item | Target | Release 1.1 | Source |
-|---|---|---|---|
-| Memories in shift | `ce_in` and `we_in` at 0 at all 8 macros | 0 of 11,487 samples a macro, 3 seeds; Release 1.0 fails | checks/scan_flush.py `--idle-memories` |
-| Chain order | SCANDEF equal to the traced chains | 8 chains, 7,394 flops; a swapped copy fails | checks/scan_flush.py `--scandef` |
-| Capture | no macro written by loads that obey the ATPG constraints | 3 loads, none selected; a load that breaks them writes 1 word | checks/scan_capture.py |
-| Weights through scan bursts | kept where no chain shifts | 5 bursts in the reset_packet run; without the gates the run fails | sign-off `bench` |
-| Release 1.0 cells moved, removed, resized | none | none | sign-off `frozen`, goals |
-| Cells added | at most 100 | 43 (16 AND2, 8 inverters, 19 delay buffers) | sign-off goal `cells_added` |
-| Nets routed again | at most 200 | 69 | sign-off goal `nets_rerouted` |
-| `scan_en` setup at SS, mode shift | met against 2.0 ns | +522.9 ps | sign-off `slack` |
-| `scan_en` hold at FF, mode shift | met | +9.1 ps at a scan enable, +438.2 ps at the memories | sign-off `slack`, ECO report |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.0%, LVT 13.2%, RVT 85.8% | checks/vt_share.py |
-| ECO run time | | 876 s in its three stages, against 3,994 s for the Release 1.0 stages | stage run times |
-
-Setup and hold WNS by mode and corner, from the sign-off timing reports of
-both levels in the Release 1.1 release run:
-
-| Mode | Corner | Setup 1.0 | Setup 1.1 | Hold 1.0 | Hold 1.1 |
-|---|---|---|---|---|---|
-| func | SS | +30.7 ps | +30.7 ps | +29.5 ps | +29.5 ps |
-| func | TT | +222.2 ps | +222.0 ps | +18.5 ps | +18.5 ps |
-| func | FF | +293.9 ps | +293.8 ps | +10.7 ps | +10.7 ps |
-| shift | SS | +2,492.4 ps | +522.9 ps | +29.5 ps | +29.5 ps |
-| shift | TT | +2,622.2 ps | +943.8 ps | +18.5 ps | +16.3 ps |
-| shift | FF | +2,693.9 ps | +1,196.5 ps | +10.7 ps | +9.1 ps |
-
-Mode shift now includes the `scan_en` paths, which set its setup and its
-worst hold. The `scan_en` tree of Release 1.0 was never timed, and it
-reaches the scan enables about 2.3 ns after the port at SS, so `scan_en` must
-settle one shift period before the edge that uses it, and launch-off-shift
-at speed is not supported. The tree's delay also gives the memory gates
-438 ps of hold margin at FF, so their branches needed no delay cells; the 19
-delay buffers mend scan enables near the port that the tree reaches early.
-
-## Vt record
-
-Timing is closed with LVT logic and an SLVT clock tree, and a recovery stage
-on the routed database then moves logic to RVT. Both points were timed by the
-sign-off command: the final database in the release run, and the database
-before recovery by `signoff run signoff/npd.toml --only timing -D
-odb=build/route_repair.odb` in the same run (`make vt-record`,
-scripts/vt_record.py). Taps, fillers and decaps are left out of the counts.
-
-| Point | Cells | SLVT | LVT | RVT |
+| Target | Limit | Release 2.0 | Release 1.1 | Source |
 |---|---|---|---|---|
-| before recovery (timing closed) | 61,713 | 623 (1.0%) | 61,090 (99.0%) | 0 |
-| final mix | 61,713 | 623 (1.0%) | 8,161 (13.2%) | 52,929 (85.8%) |
+| Cells inserted for hold | at most 1,500 | 867 | 8,407 | checks/hold_cells.py |
+| Standard-cell area, spares included | at most 8,120 um2 | 7,974.7 um2 | 8,457.0 um2 | goal `cell_area_um2` |
+| Power at TT, sustained workload | at most 66.0 mW | 65.90 mW | 66.53 mW | goal `power_mw` |
+| Spare cells | every row point within 25 um of a group | 30 groups, 22.3 um | none | checks/spare_cells.py |
+| Round time, sustained workload | at most 780 cycles | 751 cycles | 751 cycles | bench run `test=workload` |
+| Die area | at most 28,905 um2 | 28,904.4 um2, the same outline | the same | goal `die_area_um2` |
+| Setup at SS, TT and FF, both modes | met | +30.5 ps worst (func, SS) | +30.7 ps | `slack` |
+| Hold at SS, TT and FF, both modes | met | +11.7 ps worst (FF) | +9.1 ps | `slack` |
+| `scan_en` setup at SS, mode shift | met against 2.0 ns | +502.8 ps | +522.9 ps | `slack` |
+| Clock insertion at SS | at most 350 ps | 295.0 ps | 294.5 ps | checks/clock_tree.tcl |
+| Clock skew at SS | at most 80 ps | 39.2 ps | 46.2 ps | checks/clock_tree.tcl |
+| Clock-pin slew at TT | at most 60 ps | 55.2 ps | 36.6 ps | `clocks` |
+| Static IR drop | 3% per rail | 1.25% | 1.01% | `ir` |
+| DRC, LVS | clean | clean | clean | `drc`, `lvs` |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.2%, LVT 14.8%, RVT 84.1% | SLVT 1.0%, LVT 13.2%, RVT 85.8% | checks/vt_share.py |
+| Scan | 8 chains through every flop but the spares, memories idle in shift | 8 chains of 924 or 925 flops, SCANDEF equal | the same | checks/scan_flush.py |
+| Four-state reset simulation | no control output unknown | passed | passed | checks/reset_x_sim.py |
 
-| Point | Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
-|---|---|---|---|---|---|---|---|
-| before recovery | func | +37.8 ps | +252.1 ps | +304.7 ps | +28.0 ps | +14.4 ps | +6.2 ps |
-| before recovery | shift | +2,539.2 ps | +2,652.1 ps | +2,704.7 ps | +28.0 ps | +14.4 ps | +6.2 ps |
-| final mix | func | +30.7 ps | +222.2 ps | +293.9 ps | +29.5 ps | +18.5 ps | +10.7 ps |
-| final mix | shift | +2,492.4 ps | +2,622.2 ps | +2,693.9 ps | +29.5 ps | +18.5 ps | +10.7 ps |
-
-Timing closed within the SLVT cap, at 1.0% SLVT. Recovery took leakage in the
-standard cells at TT from 96.1 uW to 55.1 uW (the flow's own power report), and
-the slower RVT cells on short paths raised the hold margin at FF.
-
-The 623 SLVT cells are the clock tree: the trunk, branch and leaf buffers,
-which the flow builds in SLVT to keep insertion under its limit and which
-recovery leaves alone, as it does flops and clock gates. Recovery moved
-53,217 logic cells to RVT in steps of falling slack. 284 of them went back
-to LVT because a path through them fell under the 30 ps setup margin, and
-4 more because their loads' slew came near the library limit.
-
-## Hand-off views
-
-`make views` (run by `make signoff`) writes into build/views/ the GDS, the
-abstract LEF, the netlist with and without supply ports, the SPEF, an SDC for
-each mode written by the timer, and Liberty models for func and shift at SS
-and FF, each from a session with one corner loaded. It prints the figures an
-integrator reads first from the views themselves. From the release run:
-
-| View | Figures printed from the view |
-|---|---|
-| `npd.lef` | 207.468 x 139.320 um; 185 signal pins: 68 west and 100 east on M4, 17 south on M5, none north; VDD and VSS on M9 |
-| `npd_func_SS.lib` | `clk_core` latency rise 228.0 to 284.0 ps; over the port groups, input setup -77.9 to 137.2 ps and hold 43.1 to 165.3 ps, clock to output 424.5 to 558.4 ps at 5 fF |
-| `npd_func_FF.lib` | `clk_core` latency rise 158.2 to 198.3 ps; input setup -92.2 to 61.2 ps and hold 61.9 to 132.3 ps, clock to output 264.6 to 345.5 ps |
-| `npd_shift_*.lib` | the same arcs as func, against the 2.0 ns shift budgets |
-| `npd_func.sdc`, `npd_shift.sdc` | 1,000 ps and 5,000 ps clocks, port driver BUFx4_ASAP7_75t_R on 78 inputs and 5 fF on 107 outputs, which the models leave out |
-
-The integration notes (doc/integration.rst) give the clock latency to balance
-against, the port budgets, reset, scan, the power pins and grid, the
-keep-outs and what the models leave out. No view is committed.
-
-## Repeatability
-
-Every stage repeats exactly at the pinned thread count. Two builds of the
-flow scripts of the release commit, each started from the same scan-stitched
-database in a folder of its own at eight threads, gave equal files at every
-stage from detailed placement to the GDS (`make repeat-check`: the database,
-a DEF written from it, the SDC and the reports of each stage, and the written
-netlist, SPEF, guides and GDS). The release run, built from synthesis on, gave
-the same files again, and its earlier stages equal the fifth run's. Before,
-the cts stage's `optimize_mirroring` tried cells in the order of a map keyed
-by net address and mirrored 19,250 cells in one build and 19,251 in another,
-and every later stage differed. The flow now mirrors with a pass of its own in
-a fixed order (flow/mirror.tcl), and writes the GDS without dates.
-
-The ECO stages repeat the same way: the Release 1.1 release run gave the same
-place, route and final databases and final netlist as the development build
-of the same scripts, which ran from a separate rebuild of Release 1.0.
-
-## RTL freeze and outline
-
-The RTL is frozen at commit `0b19eb4`. Later RTL changes need a reason from a
-report, a review or a failing test; there have been none. The floorplan fixes
-the die at 207.468 x 139.320 um (28,904.4 um2) around a core of
-203.148 x 135.000 um, the outline that the sign-off limits hold.
+The hold cells are 867 BUFx2, of which 215 lead to a scan input, against
+6,937 in Release 1.1. The memories, now clocked ahead of their registers,
+need 7. Power fell by 0.63 mW: 0.46 mW in the hold cells and 0.31 mW in the
+clock network, whose small leaves take smaller buffers, less 0.13 mW for the
+60 spare flops and their wires (runs/r2_release_run.rst).
 
 ## What is closed
 
-The Release 1.1 release run passes every check of the sign-off command under
-the release bars at both levels, npd (Release 1.0) and npd_eco1 (Release
-1.1), the goals on the round time, the die area and the ECO's changes
-included, and every own check on both databases (four-state reset
-simulation, scan flush over the 8 chains, clock tree insertion and skew, Vt
-shares, and for Release 1.1 the idle memories in shift, the SCANDEF and the
-capture test). The outline, the Vt mix and the hand-off views are final, and
-two builds of the same commit give the same files.
+The release run, one `make signoff NUM_THREADS=8 CPUS=0-6 ECO1_CPUS=0-6
+R2_CPUS=7-14 RECORD=1` on a clean checkout of commit `39e4f50` from an empty
+build folder, gave SIGNOFF PASS under the release bars at all three levels:
+npd (Release 1.0, 29 passed), npd_eco1 (Release 1.1, 31 passed, with frozen, goals, faults and record) and npd_r2
+(Release 2.0, 29 passed; frozen, antenna, rebuilt, levels and faults not
+applicable). Release 1.0 and 1.1 gave the figures of their own release runs
+again.
+
+Every target of Release 2.0 in the table is met. The hold cells, the spare
+coverage, the clock tree, the Vt shares, the scan flush through the 8 chains
+with the SCANDEF and idle memories, the capture test and the four-state reset
+simulation are the project's own checks (`make r2-own-checks`), and each of
+the new ones was seen failing on a planted input (`make r2-planted`): a spare
+group removed, a spare input left open, a spare flop's clock cut, and the
+8,388 hold cells of Release 1.0. The Release 1.0 stages of the release run
+gave the recorded Release 1.0 database (final.odb hash beginning
+`7f0ad4bc3d28`), and the Release 1.1 ECO ran on it again.
 
 ## What is open
 
-signoff/pending is empty. These weaknesses are known and no check reports
-them:
+signoff/pending holds one row, `release-1.0-hashes`: of the 68 files
+recorded for the Release 1.0 stages, 67 are equal in the release run, every
+database and DEF among them, and `floorplan.sdc` differs only in the order of
+two `set_timing_derate` lines that the timer writes in an order that changed
+between builds. Its sorted lines are equal.
 
-- Two mutants survive the sign-off draw and stay counted as survivors:
-  `u_window.load_valid` stuck at 1, and bit 0 of `act_site` stuck at 1 in the
-  row-1 `next_column` select. `make mutant-lockstep` simulates each, patched
-  into a copy of the RTL, beside the original over the 12 bench runs from
-  all-zero and all-one power-up states, and no output differs in 1,980,544
-  cycles, although both change window words. `make mutant-marks` proves that
-  the load-order proof marks exactly the window words that the load_valid
-  mutant last wrote from another source, and that all other window state is
-  equal. `make formal` proves that the sequencer raises no slide between the
-  two captures that the act_site mutant merges, and that no word that the
-  load_valid mutant changes is selected with its keep bit in a layer-2 step.
-  `make mutants-planted` shows the lockstep and marks checks failing on
-  planted inputs. The lockstep covers only the bench's stimulus at 31 lanes,
-  and that the array reads `lane_act` only after layer-1 and layer-2 steps
-  rests on reading its RTL.
-- The RTL check proves 22,941 of 23,546 compare points; 605 in the array's
-  multipliers rest on its random runs.
-- The placement has no fences. The requantization, decision, configuration
-  and sequencer logic lie in the middle of the array, not in the east band of
-  the specification's first floorplan; timing closes with them there.
-- Hold margin at FF is 10.7 ps at sign-off. The worst hold paths are scan
-  hops from one flop's QN straight to the next one's SI.
-- The SRAM macros have typical-only timing views (derated by 10%) and empty
-  layouts, so their timing, power and IR figures are estimates.
-- The ASAP7 LEF has no antenna rules, so antennas are checked and none are
-  repaired.
+These weaknesses are known and no check reports them:
 
-Release 1.1 adds these:
-
-- 8,388 BUFx2 hold buffers, 13.6% of the cells, inserted in Release 1.0 and
-  kept by the ECO. 6,937 of them lead to a scan flop's SI pin, so most delay
-  scan hops. That the hops need them because they cross leaf buffers of the
-  clock tree was not traced.
-- The HB delay cells of the kit are barred by the don't-use list, so hold
-  repair, the ECO's included, uses BUFx2 cells.
-- The layout has no spare cells, so a later change cannot be made in metal
-  alone.
-- The hand-off holds no ATPG patterns, only the SCANDEF and the ATPG cell
-  constraints that patterns must obey. Patterns that break them can write a
-  weight word in capture, and the weights must then be loaded again.
-- The bench cannot tell a missing gate on an activation memory, or on `ce_in`
-  alone, from a correct one, because the macro writes only with both enables
-  high and the activation words are rewritten before they are read. The
-  gate-level scan flush covers those gates.
+- The power goal is met by 0.10 mW (65.90 against 66.0 mW). The estimate
+  rests on the memories' typical-only timing and power views.
+- The flow's Vt recovery session, which reads the FF libraries first, reports
+  -423 ps of setup at SS after its swaps where sign-off reads +30.5 ps. The
+  likely cause is an arc that the SS libraries of some RVT cells lack; it was
+  not traced, and it can only have made the recovery keep more LVT cells.
+- The route repair still routes every signal wire again after it, and its
+  13 ps hold margin was derived from that re-route on the Release 1.0
+  database (runs/r2_trace.rst), not measured again on Release 2.0.
+- The HB delay cells stay barred. The hold repair picks one buffer master for
+  every repair, so they could not be kept to the paths that need more than
+  one buffer's delay, and no trial route of them was made.
+- The spare flops hang on the ungated tree, up to 84 um from their leaf
+  buffer. A metal-only change that uses one must check the slew and skew of
+  that leaf again. The spares are tied low only, so a gate input that must
+  be high needs a logic net (doc/integration.rst, Spare cells).
+- 130 input-port paths still take hold buffers, because the port budget
+  counts from the mean clock arrival and the ingress registers are clocked
+  later. The tree was not changed for them.
+- The RTL check proves 22,950 of 23,546 compare points; 596 in the array's
+  multipliers rest on its random runs. This was read from the release run,
+  not before placement.
+- Carried over from Releases 1.0 and 1.1 (runs/releases_1.0_1.1.md): two
+  mutant survivors, no fences, typical-only SRAM views and empty SRAM
+  layouts, no antenna rules in the LEF, no ATPG patterns beyond the SCANDEF
+  and the ATPG cell constraints, a bench that cannot detect a missing gate on
+  an activation memory or on `ce_in` alone (the scan flush covers them), a
+  capture test of one edge, and `make formal`, which was not rerun for
+  Release 1.1 or 2.0.
 
 ## Building and testing
 
@@ -264,43 +135,28 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, checks that the generated bench cases are current,
-checks that the resets of the reset_packet run land on every cycle within 3 of
-the stream clear after a flush (tests/check_flush_sweep.py, `make
-flush-sweep`, which finds the clear by a monitor 746 cycles after the record
-of the first flush pass on the frozen RTL), runs the surviving mutants' own
-checks (`make mutants-own`), runs `signoff run signoff/npd.toml --only
-lock,design,bench,coverage,mutants`, and in parallel the flow from synthesis
-through detailed placement with its checks (constraints that match nothing,
-unconstrained endpoints, macro legality, supply connections, the floorplan and
-scan targets) and `signoff run --early` on the placed database. For Release
-1.1 it runs `signoff run signoff/npd_eco1.toml --only lock,design,bench` on
-the patched copy and `signoff run --early` on its synthesized netlist, which
-is the Release 1.0 netlist with the ECO's edit.
+It runs the model's tests, the generated-case check, the flush sweep, the
+surviving mutants' own checks and `signoff run signoff/npd.toml --only
+lock,design,bench,coverage,mutants`. Beside them it runs the Release 1.0 flow
+through detailed placement with its checks and `signoff run --early`, the
+Release 1.1 bench and early run, and for Release 2.0 `signoff run
+signoff/npd_r2.toml --only lock,design`, its flow through detailed placement
+with `signoff run --early` on the placed database, and the spare-cell check
+on that database with its planted faults.
 
-`make signoff` rebuilds every stage of Release 1.0, and then signs off both
-releases side by side, Release 1.1 on the CPUs given as `ECO1_CPUS`. For
-Release 1.0 it builds the views, runs `signoff run signoff/npd.toml
---release`, the own checks (four-state reset simulation, scan flush, clock
-tree, Vt shares), the Vt record and the run records (placement picture, worst
-paths). For Release 1.1 it applies the patch (`make eco1-src`), runs the ECO
-stages on the Release 1.0 database (`make eco1`), builds the views with the
-SCANDEF and the ATPG constraints (`make eco1-views`), runs `signoff run
-signoff/npd_eco1.toml --release`, the own checks on the ECO database (`make
-eco1-own-checks`) and its records (`make eco1-records`). After the
-Release 1.0 stages (about 67 minutes of stage time), it took 89 minutes on
-fifteen CPUs in the Release 1.1 release run, and it runs outside CI. `RECORD=1` first writes the
-run's figures to runs/signoff.csv in a sign-off run of its own, since a
-release run compares with the record and cannot write it. Every stage writes
-its database under `build/` and reruns only when the content of its inputs
-changes. `make repeat-check OTHER=folder` compares the build with another one
-stage by stage.
+`make signoff` rebuilds every level from a clean checkout and signs off all
+three: Release 1.0 (`signoff/npd.toml`) and its ECO, Release 1.1
+(`signoff/npd_eco1.toml`, on `ECO1_CPUS`), and beside them Release 2.0
+(`signoff/npd_r2.toml`, on `R2_CPUS`), each with its views, its own checks
+and its run records. `RECORD=1` first writes each level's figures to
+runs/signoff.csv in a sign-off run of its own. It runs outside CI, and took
+3 h 15 min on fifteen CPUs in the Release 2.0 release run. Every
+stage writes its database under `build/` and reruns only when the content of
+its inputs changes.
 
-Other targets: `make formal` (the capture-order proof, about 13 minutes, the
-load-order and array-timing proofs, seconds each, and the array's unit
-testbench; outside CI), `make synth`, `make place`, `make route`, `make final`
-(GDS), `make views`, `make records`, `make vt-record`, `make bench` (the
-bench on Verilator at 31 and 28 lanes), `make check-floorplan`, and for
-Release 1.1 `make eco1-planted` (the scan flush failing on the Release 1.0
-database and on a SCANDEF with two elements swapped) and `make
-eco1-window-image`.
+Release 2.0 targets: `make r2-final` (GDS in build/r2), `make r2-views`,
+`make r2-signoff-run`, `make r2-own-checks` (four-state reset simulation,
+scan flush with the SCANDEF and idle memories, capture test, clock tree, Vt
+shares, hold cells, spare cells), `make r2-planted` (the spare-cell and
+hold-cell checks failing on planted inputs) and `make r2-records`. Releases
+1.0 and 1.1 keep theirs (runs/releases_1.0_1.1.md).
