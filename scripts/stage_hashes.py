@@ -3,6 +3,7 @@
 
 Prints a SHA-256 for every stage output of a build: the database, a DEF
 written from it, the SDC, the stage reports and the other written files.
+An SDC is summed with its library cell derates in sorted order.
 With two builds, compares them file by file and fails on any difference.
 With a recorded list, compares the files that it names.
 """
@@ -10,6 +11,7 @@ With a recorded list, compares the files that it names.
 import hashlib
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import tempfile
@@ -26,6 +28,25 @@ def fail(message):
     sys.exit(1)
 
 
+LIB_CELL_DERATE = re.compile(rb"set_timing_derate .* \[get_lib_cells \{[^}]*\}\]\r?\n")
+
+
+# OpenSTA writes the library cell derates in the order of the cells'
+# addresses in memory, which can differ between sessions on the same inputs,
+# so each run of those lines is summed in sorted order. Every other line
+# is summed as written.
+def canonical_sdc(stream):
+    group = []
+    for line in stream:
+        if LIB_CELL_DERATE.fullmatch(line):
+            group.append(line)
+            continue
+        yield from sorted(group)
+        group = []
+        yield line
+    yield from sorted(group)
+
+
 # The SPEF writer puts the time of writing in its header, so that line is
 # left out of the sum.
 def digest(path):
@@ -35,6 +56,9 @@ def digest(path):
             for line in stream:
                 if not line.startswith(b"*DATE "):
                     sha.update(line)
+        elif str(path).endswith(".sdc"):
+            for line in canonical_sdc(stream):
+                sha.update(line)
         else:
             for block in iter(lambda: stream.read(1 << 20), b""):
                 sha.update(block)
