@@ -137,6 +137,23 @@ Offset  Name          Bits   Meaning
 
 Offsets 0x17 to 0x1F and addresses above 0x36 are outside the map.
 
+Decision enable
+~~~~~~~~~~~~~~~
+
+Release 2.1 adds a decision enable, a state bit outside the register map. It is
+cleared by reset and set by every REGISTER packet that writes THRESH1 of grid Z
+(address 0x33), whatever the value. No other write changes it, and a flush
+keeps it. While it is clear no site takes a decision. Records leave at the same
+cycles as in Release 2.0, the residual of each round is its syndrome, and the
+correction record carries no flip or fault bit. As for every register, a write
+behind round ``t`` first acts on the pass started by round ``t + 1``, which
+emits center ``t - 1``.
+
+A configuration must therefore write THRESH1 of grid Z last. Release 2.0 and
+earlier have no enable and take decisions from reset on, with every threshold
+at 0, so a zero logit meets them at every unmasked site until the thresholds
+are written.
+
 Output records
 --------------
 

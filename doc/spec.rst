@@ -852,6 +852,17 @@ obey them, the weight words must be written again. The activation memories
 need no rewrite, because every ring word that a stream reads has been written
 earlier in that stream or reads as zero (Memories).
 
+Release 2.1 is a metal-only ECO on the Release 2.0 layout, whose function is
+that of Release 1.1. Its RTL is the Release 1.1 copy with
+``eco/eco2/eco2.patch`` applied, which ``make eco2-src`` writes under
+``build/eco2/src``. It adds the decision enable of the interface document
+(Registers). ``npd_config`` holds it in a register on the free-running clock,
+set when ``reg_we`` is high with address 0x33 and cleared by the unit's
+registered reset copy. ``npd_decision`` takes it on an input of its own and
+ANDs it into the decide term alone, so the record valid still follows the
+center valid and the records of a disabled center leave on time. Ports,
+register map, reset lengths and every other rule are those of Release 2.0.
+
 Sign-off names
 --------------
 
@@ -865,6 +876,10 @@ Sign-off names
      - ``npd``, closed flat
    * - level of Release 1.1
      - ``npd_eco1`` (``signoff/npd_eco1.toml``), same top module
+   * - level of Release 2.0
+     - ``npd_r2`` (``signoff/npd_r2.toml``), same top module
+   * - level of Release 2.1
+     - ``npd_eco2`` (``signoff/npd_eco2.toml``), same top module
    * - clock
      - ``clk_core`` in both modes
    * - modes

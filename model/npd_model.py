@@ -23,6 +23,7 @@ REG_L1_SHIFT = 0x14
 REG_L2_SHIFT = 0x15
 REG_SITE_MASK = 0x16
 REG_GRID_STRIDE = 0x20
+REG_DECISION_ENABLE = REG_GRID_STRIDE + REG_THRESH + 1
 
 MASK16 = 0xFFFF
 MASK40 = (1 << SITES) - 1
@@ -186,9 +187,11 @@ def window_index():
 
 
 class NpdModel:
-    def __init__(self, lanes=32, trace=False):
+    def __init__(self, lanes=32, trace=False, decision_enable=False):
+        # with decision_enable the sites decide only once THRESH1 of grid Z has been written since reset
         assert 28 <= lanes <= 32
         self.lanes = lanes
+        self.decision_enable = decision_enable
         self.steps = layer2_steps(lanes)
         self.trace_enabled = trace
         self.memory = [None] * WEIGHT_WORDS
@@ -203,6 +206,7 @@ class NpdModel:
 
     def reset(self):
         self.regs = Registers()
+        self.enabled = not self.decision_enable
         self.packet = None
         self.clear_stream()
 
@@ -269,6 +273,8 @@ class NpdModel:
             self.accept_round(x_bits, z_bits)
         elif kind == TYPE_REGISTER:
             self.regs.write(packet["address"], packet["payload"][0])
+            if packet["address"] == REG_DECISION_ENABLE:
+                self.enabled = True
         elif kind == TYPE_FLUSH:
             self.flush()
 
@@ -373,7 +379,7 @@ class NpdModel:
                 acts = requantize(sums, regs.l2_bias[g], regs.l2_shift[g])
                 logits = acts @ tables[g][2].T + regs.l3_bias[g]
                 assert np.all(np.abs(logits) < (1 << 16)), "logit leaves 17 bits"
-                decide = logits >= regs.thresh[g]
+                decide = (logits >= regs.thresh[g]) & self.enabled
                 active = bits_to_array(mask) == 0
                 flip = array_to_bits(decide[:, 0] & active)
                 fault = array_to_bits(decide[:, 1] & active)

@@ -34,9 +34,11 @@ OP_RESET_RANDOM = 0x32
 OP_SCAN = 0x33
 OP_READY = 0x40
 OP_FIGURE = 0x50
+OP_TIMING = 0x60
 OP_START = 0xA5
 
 ALWAYS, RANDOM, HELD = 0, 1, 2
+TIMING_RECORD, TIMING_COMPARE = 1, 2
 FIELD = 1 << 18
 
 # no pass can run or wait right after a reset, so the configuration sent then must not be held back
@@ -53,6 +55,9 @@ def command(op, a=0, b=0, c=0):
 
 
 class Case:
+    # set while the Release 2.1 cases are built
+    decision_enable = False
+
     def __init__(self, name, lanes):
         self.name = name
         self.lanes = lanes
@@ -60,9 +65,10 @@ class Case:
         self.res = []
         self.cor = []
         self.commands = []
-        self.model = NpdModel(lanes, trace=True)
+        self.model = NpdModel(lanes, trace=True, decision_enable=self.decision_enable)
         self.segments = []
         self.heading = None
+        self.first_enabled = None
 
     # segments
 
@@ -75,6 +81,7 @@ class Case:
         self.model.records = []
         self.heading = len(self.commands)
         self.commands += [0, 0]
+        self.first_enabled = None
 
     def close(self):
         if self.heading is None:
@@ -85,7 +92,7 @@ class Case:
         self.cor += model.cor_beats
         self.commands[self.heading] = command(OP_SEGMENT_RES, res_first, len(self.res))
         self.commands[self.heading + 1] = command(OP_SEGMENT_COR, cor_first, len(self.cor))
-        self.segments.append({"trace": model.trace, "records": model.records})
+        self.segments.append({"trace": model.trace, "records": model.records, "first_enabled": self.first_enabled})
         self.heading = None
 
     # input
@@ -164,6 +171,15 @@ class Case:
     def figure(self):
         self.commands.append(command(OP_FIGURE, 1))
 
+    def timing(self, mode):
+        # record beats leave at the same edges, counted from the segment start, as in the recorded segment
+        self.commands.append(command(OP_TIMING, mode))
+
+    def enabling(self):
+        # the next packet sets the decision enable, so the next pass is the first to decide
+        if self.first_enabled is None:
+            self.first_enabled = (len(self.model.records), max(0, self.model.rounds - 2))
+
     def done(self):
         self.close()
         self.commands.append(command(OP_DONE))
@@ -193,6 +209,7 @@ class Config:
         self.layer2 = np.zeros((2, 8, 216), dtype=np.int64)
         self.layer3 = np.zeros((2, 2, 8), dtype=np.int64)
         self.registers = {}
+        self.enable_last = False
 
     def set(self, grid, offset, value):
         self.registers[register_address(grid, offset)] = value
@@ -208,7 +225,7 @@ class Config:
 
     def register_beats(self):
         beats = []
-        for address in sorted(self.registers):
+        for address in sorted(self.registers, key=lambda a: (self.enable_last and a == npd.REG_DECISION_ENABLE, a)):
             beats += register_packet(address, self.registers[address] & 0xFFFFFFFFFF)
         return beats
 
@@ -839,6 +856,234 @@ BUILDERS = {
 ECO1_TESTS = {"reset_packet": lambda lanes: reset_packet(lanes, scan_bursts=True)}
 
 
+# Release 2.1 cases, built with the decision enable in the model
+
+ENABLE = npd.REG_DECISION_ENABLE
+THRESH1_X = register_address(0, npd.REG_THRESH + 1)
+
+# a beat offered from the edge at which the reset ends transfers three edges later at the earliest
+FIRST_TRANSFER = 3
+
+
+def enable_config(lanes, seed, rounds, **options):
+    config = tuned_config(lanes, seed, rounds, flip_rate=0.3, fault_rate=0.3, **options)
+    config.enable_last = True
+    return config
+
+
+def held_registers(config):
+    # THRESH1 of grid X is written again in place of the enabling write, so that the block sees the same
+    # packets at the same cycles and stays disabled
+    beats = config.register_beats()
+    assert (beats[-2] >> 32) & 0xFFFF == ENABLE
+    return beats[:-2] + register_packet(THRESH1_X, config.registers[THRESH1_X])
+
+
+def enable_start(lanes):
+    case = Case("enable_start", lanes)
+    rng = random.Random(1301)
+    rounds = random_rounds(rng, 6, 0.15)
+    config = enable_config(lanes, 1301, rounds)
+    case.ready(ALWAYS, ALWAYS, ALWAYS)
+
+    # one stream from reset with the enable clear, then again with it set
+    case.segment()
+    case.timing(TIMING_RECORD)
+    weights = case.send(config.weight_beats(), HOLD_LIMIT)
+    case.send(held_registers(config), HOLD_LIMIT)
+    case.send(round_beats(rounds) + flush_packet())
+    case.wait()
+    case.reset(4)
+    case.segment()
+    case.timing(TIMING_COMPARE)
+    case.resend(weights, HOLD_LIMIT)
+    case.enabling()
+    case.send(config.register_beats(), HOLD_LIMIT)
+    case.send(round_beats(rounds) + flush_packet())
+    case.wait()
+    case.reset(4)
+
+    # every other register, addresses outside the map and other packets that carry 0x33 leave it clear
+    case.segment()
+    others = [a for a in range(0x37) if npd.register_in_map(a) and a not in (ENABLE, THRESH1_X)] + [THRESH1_X]
+    rewrite = []
+    for address in others:
+        rewrite += register_packet(address, config.registers.get(address, 0))
+    decoys = []
+    for address in (0x53, 0x73, 0xB3, 0x133, 0x8033, 0xFFF3):
+        decoys += register_packet(address, 0x7FFF)
+    decoys += [header(npd.TYPE_REGISTER, 0, ENABLE)]
+    decoys += [header(npd.TYPE_REGISTER, 2, ENABLE), 0x7FFF, 0x7FFF]
+    decoys += [header(0x05, 1, ENABLE), 0x7FFF]
+    decoys += weight_packet(ENABLE, rng.getrandbits(1024))
+    stream = random_rounds(rng, 15, 0.15)
+    first = round_packet(*stream[0])
+    first[0] |= ENABLE << 32
+    case.send(rewrite + decoys, HOLD_LIMIT)
+    case.send(first + round_beats(stream[1:4]))
+    case.send(rewrite + round_beats(stream[4:7]) + [header(npd.TYPE_FLUSH, 0, ENABLE)])
+    case.send(round_beats(stream[7:11]))
+    case.enabling()
+    case.send(register_packet(ENABLE, config.registers[ENABLE]))
+    case.send(round_beats(stream[11:]) + flush_packet())
+    case.wait()
+    case.reset(4)
+
+    # the enabling write as the first transfer after reset, with a zero value, then the configuration,
+    # and a flush that keeps the enable
+    case.segment()
+    case.enabling()
+    case.send(register_packet(ENABLE, 0), FIRST_TRANSFER)
+    case.send(config.register_beats(), HOLD_LIMIT)
+    case.send(round_beats(random_rounds(rng, 4, 0.15)) + flush_packet())
+    case.send(round_beats(random_rounds(rng, 4, 0.15)) + flush_packet())
+    case.done()
+    return case
+
+
+def enable_write(lanes):
+    case = Case("enable_write", lanes)
+    rng = random.Random(1401)
+    config = enable_config(lanes, 1401, random_rounds(rng, 8, 0.15), masks=2)
+    held = held_registers(config)
+    case.ready(ALWAYS, ALWAYS, ALWAYS)
+
+    # the enabling write behind round 1, 2, 3 and 5 of a stream, back to back with the rounds. Payload
+    # bits above the threshold are set, and the write is repeated after a flush, which keeps the enable
+    weights = None
+    for behind in (2, 3, 4, 6):
+        case.segment()
+        if weights is None:
+            weights = case.send(config.weight_beats(), HOLD_LIMIT)
+        case.send(held, HOLD_LIMIT)
+        rounds = random_rounds(rng, behind + 3, 0.15)
+        case.send(round_beats(rounds[:behind]))
+        case.enabling()
+        value = config.registers[ENABLE] | rng.getrandbits(24) << 16
+        case.send(register_packet(ENABLE, value) + round_beats(rounds[behind:]) + flush_packet())
+        case.send(round_beats(random_rounds(rng, 3, 0.15)) + register_packet(ENABLE, value)
+                  + round_beats(random_rounds(rng, 2, 0.15)) + flush_packet())
+        if behind < 6:
+            case.wait()
+            case.reset(4)
+
+    # a reset alone in mid-traffic, with records still to come
+    case.send(round_beats(random_rounds(rng, 4, 0.15)))
+    case.wait(len(case.model.records) - 1, 1)
+    case.send_part(round_packet(*random_rounds(rng, 1, 0.15)[0]), 2)
+    case.reset(4)
+
+    # the enable stays clear across a flush, and a write between passes enables the next one
+    case.ready(RANDOM, RANDOM, RANDOM)
+    case.segment()
+    case.send(held, HOLD_LIMIT)
+    case.send(round_beats(random_rounds(rng, 4, 0.15)) + flush_packet())
+    case.send(round_beats(random_rounds(rng, 5, 0.15)))
+    case.wait()
+    case.idle(100)
+    case.enabling()
+    case.send(register_packet(ENABLE, 0xFFFF))
+    case.send(round_beats(random_rounds(rng, 3, 0.15)) + flush_packet())
+    case.done()
+    return case
+
+
+def enable_reset(lanes):
+    case = Case("enable_reset", lanes)
+    rng = random.Random(1501)
+    config = enable_config(lanes, 1501, random_rounds(rng, 8, 0.15), masks=1)
+    held = held_registers(config)
+    enable = register_packet(ENABLE, config.registers[ENABLE])
+    case.ready(RANDOM, RANDOM, ALWAYS)
+
+    # resets of the minimum length cut the enabling packet after its header and after its payload, and
+    # follow it at each of the next cycles. The rounds of the next segment show the enable clear
+    weights = None
+    for count, gap in [(1, 0)] + [(2, k) for k in range(7)]:
+        case.segment()
+        if weights is None:
+            weights = case.send(config.weight_beats(), HOLD_LIMIT)
+        case.send(held, HOLD_LIMIT)
+        case.send(round_beats(random_rounds(rng, 4, 0.15)))
+        case.wait()
+        case.send_part(enable, count)
+        if gap:
+            case.idle(gap)
+        case.reset(4)
+
+    # the same from a random cycle around the enabling packet, and from a random cycle of an enabled
+    # stream, where the reset comes alone
+    for index in range(12):
+        case.segment()
+        case.send(held, HOLD_LIMIT)
+        if index < 8:
+            case.send(round_beats(random_rounds(rng, 4, 0.15)))
+            case.wait()
+            case.reset_random(12, 4, 4)
+            case.enabling()
+            case.send(enable + round_beats(random_rounds(rng, 3, 0.15)) + flush_packet())
+        else:
+            case.send(round_beats(random_rounds(rng, 2, 0.15)))
+            case.reset_random(4000, 4, 4)
+            case.enabling()
+            case.send(enable + round_beats(random_rounds(rng, 4, 0.15)) + flush_packet())
+
+    case.segment()
+    case.send(held, HOLD_LIMIT)
+    rounds = random_rounds(rng, 6, 0.15)
+    case.send(round_beats(rounds[:3]))
+    case.enabling()
+    case.send(enable + round_beats(rounds[3:]) + flush_packet())
+    case.done()
+    return case
+
+
+ECO2_TESTS = {"enable_start": enable_start, "enable_write": enable_write, "enable_reset": enable_reset}
+
+# Cases of Release 1.0 and 1.1 whose records change with the decision enable, with the reason. They are
+# built again under tests/cases/eco2. Every one of them writes THRESH1 of grid Z before its first round
+# after each reset, so none changes.
+ECO2_CHANGED = {}
+
+
+def with_enable(builder, lanes):
+    Case.decision_enable = True
+    try:
+        return builder(lanes)
+    finally:
+        Case.decision_enable = False
+
+
+def check_enable(case, reference):
+    # reference is the same case built without the enable, as Release 2.0 decides
+    for index, (segment, old) in enumerate(zip(case.segments, reference.segments)):
+        records = segment["records"]
+        where = f"{case.name} segment {index}"
+        first = segment["first_enabled"]
+        boundary = len(records) if first is None else first[0]
+        for k, (record, before) in enumerate(zip(records, old["records"])):
+            decided = any(record["flip"]) or any(record["fault"])
+            if k < boundary:
+                assert not decided, f"{where}: center {record['center']} decides with the enable clear"
+                assert any(before["flip"]) or any(before["fault"]), \
+                    f"{where}: center {record['center']} decides nothing in Release 2.0 either"
+            else:
+                assert record["flip"] == before["flip"] and record["fault"] == before["fault"]
+        if first is not None and boundary < len(records):
+            assert records[boundary]["center"] == first[1], f"{where}: first enabled center"
+            assert any(records[boundary]["flip"]) or any(records[boundary]["fault"]), \
+                f"{where}: the first enabled center decides nothing"
+
+
+def changed_outcomes(cases, lanes):
+    changed = []
+    for key, (builder, case) in cases.items():
+        enabled = with_enable(builder, lanes)
+        if enabled.res != case.res or enabled.cor != case.cor:
+            changed.append(key)
+    return changed
+
+
 def build(name, lanes):
     return BUILDERS[name](lanes)
 
@@ -895,14 +1140,36 @@ def main():
     for lanes in lanes_list:
         folder = folder_for(lanes)
         folder.mkdir(parents=True, exist_ok=True)
+        earlier = {}
         for name in TESTS:
-            stale += emit(build(name, lanes), folder, name, args.check)
-        if lanes == design_lanes():
-            folder = ROOT / "tests" / "cases" / "eco1"
-            folder.mkdir(parents=True, exist_ok=True)
-            for name, builder in ECO1_TESTS.items():
-                case = builder(lanes)
-                stale += emit(case, folder, name, args.check)
+            case = build(name, lanes)
+            earlier[name] = (BUILDERS[name], case)
+            stale += emit(case, folder, name, args.check)
+        if lanes != design_lanes():
+            continue
+
+        folder = ROOT / "tests" / "cases" / "eco1"
+        folder.mkdir(parents=True, exist_ok=True)
+        for name, builder in ECO1_TESTS.items():
+            case = builder(lanes)
+            earlier["eco1/" + name] = (builder, case)
+            stale += emit(case, folder, name, args.check)
+
+        # Release 2.1
+        folder = ROOT / "tests" / "cases" / "eco2"
+        folder.mkdir(parents=True, exist_ok=True)
+        changed = changed_outcomes(earlier, lanes)
+        if sorted(changed) != sorted(ECO2_CHANGED):
+            print(f"cases changed by the decision enable: {changed or 'none'},"
+                  f" listed: {sorted(ECO2_CHANGED) or 'none'}")
+            return 1
+        for key in changed:
+            builder = earlier[key][0]
+            stale += emit(with_enable(builder, lanes), folder, key.split("/")[-1], args.check)
+        for name, builder in ECO2_TESTS.items():
+            case = with_enable(builder, lanes)
+            check_enable(case, builder(lanes))
+            stale += emit(case, folder, name, args.check)
     if stale:
         print("stale or missing: " + " ".join(stale))
         return 1

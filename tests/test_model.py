@@ -441,3 +441,106 @@ def test_lanes_28_word_leaves_upper_lanes_zero():
     last_step = npd.unpack_word(words[8])
     # step 7 holds inputs 196 to 215 in lanes 0 to 19
     assert np.all(last_step[:, 20:] == 0)
+
+
+# decision enable
+
+ENABLE = npd.REG_DECISION_ENABLE
+
+
+def held_model(logit=0, registers=()):
+    """The identity network with the decision enable, every threshold but THRESH1 of grid Z written."""
+    model = NpdModel(32, trace=True, decision_enable=True)
+    held = [(a, v) for a, v in thresholds() if a != ENABLE]
+    configure(model, *identity(logit), held + list(registers))
+    return model
+
+
+def busy_rounds(count, seed=7):
+    rng = random.Random(seed)
+    return [(rng.getrandbits(40) & rng.getrandbits(40), rng.getrandbits(40) & rng.getrandbits(40))
+            for _ in range(count)]
+
+
+def test_enable_off_by_default():
+    model = identity_model()
+    assert not model.decision_enable and model.enabled
+    send_rounds(model, [(bit(19), 0), (0, 0), (0, 0)])
+    assert model.records[0]["flip"] == [bit(19), 0]
+
+
+@pytest.mark.parametrize("logit", [0, 1])
+def test_enable_clear_record_carries_syndrome_and_no_decision(logit):
+    model = held_model(logit)
+    rounds = busy_rounds(6)
+    send_rounds(model, rounds)
+    assert [r["center"] for r in model.records] == [0, 1, 2, 3]
+    for record in model.records:
+        assert record["flip"] == [0, 0] and record["fault"] == [0, 0]
+        assert record["residual"] == list(rounds[record["center"]])
+
+
+@pytest.mark.parametrize("value", [0, 1, 0x7FFF, 0x8000, 0xFFFF, 0xFF_FFFF_0000])
+def test_enable_set_by_any_value_of_thresh1_z(value):
+    model = held_model()
+    model.push(register_packet(ENABLE, value))
+    assert model.enabled
+
+
+def test_enable_left_clear_by_other_registers_and_packets():
+    model = held_model()
+    for address in range(0x40):
+        if address != ENABLE:
+            model.push(register_packet(address, 0x1234))
+    for address in (0x53, 0x73, 0x133, 0x8033, 0xFFF3):
+        model.push(register_packet(address, 0x1234))
+    model.push([header(npd.TYPE_REGISTER, 0, ENABLE)])
+    model.push([header(npd.TYPE_REGISTER, 2, ENABLE), 1, 1])
+    model.push(weight_packet(ENABLE, 0))
+    model.push([header(npd.TYPE_FLUSH, 0, ENABLE)])
+    assert not model.enabled
+
+
+@pytest.mark.parametrize("behind", [1, 2, 3, 5])
+def test_enable_write_behind_round_t_first_enables_center_t_minus_1(behind):
+    model = held_model()
+    rounds = busy_rounds(behind + 4)
+    send_rounds(model, rounds[:behind])
+    model.push(register_packet(ENABLE, 1))
+    send_rounds(model, rounds[behind:])
+    first = max(0, behind - 2)
+    for record in model.records:
+        decided = any(record["flip"]) or any(record["fault"])
+        assert decided == (record["center"] >= first), record["center"]
+
+
+def test_flush_keeps_enable_set_and_clear():
+    model = held_model()
+    send_rounds(model, busy_rounds(3))
+    model.push(flush_packet())
+    assert not model.enabled
+    model.push(register_packet(ENABLE, 1))
+    model.push(flush_packet())
+    assert model.enabled
+    send_rounds(model, busy_rounds(3, seed=8))
+    assert any(model.records[-1]["flip"])
+
+
+def test_reset_clears_enable():
+    model = held_model()
+    model.push(register_packet(ENABLE, 1))
+    model.reset()
+    assert not model.enabled
+    configure(model, *identity(), [(a, v) for a, v in thresholds() if a != ENABLE])
+    send_rounds(model, busy_rounds(4))
+    assert all(r["flip"] == [0, 0] for r in model.records)
+
+
+def test_enable_written_first_gives_release_2_0_records():
+    rounds = busy_rounds(8)
+    old = identity_model()
+    send_rounds(old, rounds)
+    model = NpdModel(32, trace=True, decision_enable=True)
+    configure(model, *identity(), [(ENABLE, 1)] + list(thresholds()))
+    send_rounds(model, rounds)
+    assert model.res_beats == old.res_beats and model.cor_beats == old.cor_beats

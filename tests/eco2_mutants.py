@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+
+import argparse
+import concurrent.futures
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+RUN_SECONDS = 120
+BUILD_SECONDS = 900
+
+
+class CannotRun(Exception):
+    pass
+
+
+def copy_path(source, path):
+    # design.json names the files where make places the patched copy, so only rtl/X or tb/X is kept
+    relative = pathlib.Path(*pathlib.Path(path).parts[-2:])
+    if not (source / relative).is_file():
+        raise CannotRun(f"{path} has no counterpart {relative} in {source}")
+    return relative
+
+
+def read_design(source):
+    design = json.loads((source / "design.json").read_text())
+    rtl = [copy_path(source, f) for f in design["files"]]
+    bench = [copy_path(source, f) for f in design["bench"]["files"]]
+    runs = design["bench"]["plusargs"]
+    if not runs:
+        raise CannotRun("design.json lists no bench runs")
+    models = [ROOT / "macros" / f"{name}.sv" for name in design["macros"]] + [ROOT / "sim" / "icg_model.sv"]
+    for model in models:
+        if not model.is_file():
+            raise CannotRun(f"no model {model}")
+
+    # the Release 2.1 runs first, since they are the ones that a mutant of the enable should fail
+    runs = sorted(runs, key=lambda r: "eco2/" not in r)
+    return rtl + models + bench, runs
+
+
+def build(source, work, files, log):
+    obj = work / "obj"
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "1", "--threads", "1",
+               "--top-module", "npd_tb", "-Mdir", str(obj)]
+    command += [str(f) if pathlib.Path(f).is_absolute() else str(source / f) for f in files]
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=BUILD_SECONDS)
+    except subprocess.TimeoutExpired:
+        raise CannotRun("verilator timed out")
+    log.write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or not (obj / "Vnpd_tb").is_file():
+        raise CannotRun(f"verilator failed, see {log}")
+    return obj / "Vnpd_tb"
+
+
+def run(binary, plusargs):
+    # a run fails on anything but BENCH PASS as its last line, and a hang fails too
+    try:
+        result = subprocess.run([str(binary)] + plusargs.split() + ["+period_ns=1.0"], cwd=ROOT,
+                                capture_output=True, text=True, timeout=RUN_SECONDS)
+    except subprocess.TimeoutExpired:
+        return False, f"no end within {RUN_SECONDS} s"
+    lines = [line for line in result.stdout.splitlines() if not line.startswith("- ")]
+    passed = (result.returncode == 0 and lines and lines[-1] == "BENCH PASS"
+              and "BENCH FAIL" not in result.stdout)
+    errors = [line for line in lines if line.startswith("ERROR")]
+    return passed, errors[0] if errors else (lines[-1] if lines else f"exit {result.returncode}")
+
+
+def try_mutant(source, build_root, files, runs, patch):
+    name = patch.stem
+    work = build_root / name
+    if work.exists():
+        shutil.rmtree(work)
+    copy = work / "src"
+    shutil.copytree(source, copy, ignore=shutil.ignore_patterns(".git"))
+
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-i", str(patch.resolve())], cwd=copy,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CannotRun(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+    changed = [f for f in files if not pathlib.Path(f).is_absolute()
+               and (copy / f).read_bytes() != (source / f).read_bytes()]
+    if not changed:
+        raise CannotRun(f"{patch} changes no file that the bench builds")
+
+    binary = build(copy, work, files, work / "build.log")
+    for plusargs in runs:
+        passed, detail = run(binary, plusargs)
+        if not passed:
+            return name, "killed", f"{plusargs}: {detail}"
+    return name, "survived", "every run passes"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run the Release 2.1 bench on mutants of the decision enable")
+    parser.add_argument("--source", required=True, type=pathlib.Path, help="the Release 2.1 patched copy")
+    parser.add_argument("--build", required=True, type=pathlib.Path, help="work folder")
+    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--planted", action="store_true",
+                        help="pass only when every patch survives, to show that a survivor fails the check")
+    parser.add_argument("patches", nargs="+", type=pathlib.Path)
+    args = parser.parse_args()
+
+    source = args.source if args.source.is_absolute() else ROOT / args.source
+    build_root = args.build if args.build.is_absolute() else ROOT / args.build
+    try:
+        if not source.is_dir():
+            raise CannotRun(f"no source copy {source}")
+        for patch in args.patches:
+            if not patch.is_file():
+                raise CannotRun(f"no patch {patch}")
+        files, runs = read_design(source)
+        build_root.mkdir(parents=True, exist_ok=True)
+
+        # the bench must pass with no mutant, or a failing run proves nothing
+        if not args.planted:
+            work = build_root / "unchanged"
+            work.mkdir(exist_ok=True)
+            binary = build(source, work, files, work / "build.log")
+            for plusargs in runs:
+                passed, detail = run(binary, plusargs)
+                if not passed:
+                    raise CannotRun(f"the unchanged copy fails {plusargs}: {detail}")
+            print(f"unchanged copy: {len(runs)} runs pass")
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
+            jobs = [pool.submit(try_mutant, source, build_root, files, runs, p) for p in args.patches]
+            results = [job.result() for job in jobs]
+    except CannotRun as error:
+        print(f"eco2 mutants: cannot run: {error}")
+        return 1
+
+    width = max(len(name) for name, _, _ in results)
+    for name, verdict, detail in results:
+        print(f"{name:{width}}  {verdict:8}  {detail}")
+    survivors = [name for name, verdict, _ in results if verdict != "killed"]
+    if args.planted:
+        if len(survivors) == len(results):
+            print(f"eco2 mutants: the check reports every planted copy as a survivor ({len(results)})")
+            return 0
+        print("eco2 mutants: a planted copy without a change was killed")
+        return 1
+    if survivors:
+        print(f"eco2 mutants: {len(survivors)} of {len(results)} survive: {' '.join(survivors)}")
+        return 1
+    print(f"eco2 mutants: all {len(results)} killed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
