@@ -148,7 +148,18 @@ OWN_CHECKS := reset-x-sim scan-flush clock-tree vt-share
 signoff:
 	$(if $(filter build,$(BUILD)),,$(error signoff/npd.toml reads build/, run make signoff with BUILD=build))
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-releases-1 signoff-release-2.0 || status=1; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-releases-1 signoff-releases-2 || status=1; \
+	exit $$status
+
+# Release 2.0 is laid out once, then signed off beside the ECO of Release
+# 2.1, which starts from its final database. The ECO's timing sessions are
+# then held to the Release 2.0 sign-off.
+.PHONY: signoff-releases-2
+signoff-releases-2:
+	$(MAKE) --no-print-directory r2-final CPUS=$(R2_CPUS)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-release-2.0 signoff-release-2.1 || status=1; \
+	$(MAKE) --no-print-directory eco2-timing-agreement CPUS=$(R2_CPUS) || status=1; \
 	exit $$status
 
 # Release 2.0 is laid out beside Release 1.0 on CPUs of its own (R2_CPUS).
@@ -245,7 +256,7 @@ clean-place:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .sdc,$(STAGES)) stamps logs reports scan_chains.txt)
 
 # verification
-.PHONY: test model-test cases-check flush-sweep formal bench function-signoff early ci ci-function ci-flow ci-r2
+.PHONY: test model-test cases-check flush-sweep formal bench function-signoff early ci ci-function ci-flow ci-r2 ci-eco2
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -292,9 +303,15 @@ ci-flow: ci-place check-floorplan early eco1-early
 # detailed placement with the spares
 ci-r2: r2-function r2-early r2-placed-spares r2-planted-spares
 
+# Release 2.1: the patched copy's bench, the model's enable and the mutants
+# of the new lines
+ci-eco2: eco2-function eco2-model-test eco2-mutants
+
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-flow ci-r2
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-flow ci-r2 ci-eco2
 
 include flow/records.mk
 include eco/eco1/eco1.mk
 include flow/r2.mk
+include eco/eco2/eco2.mk
+include tests/eco2.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Usage: python3 checks/scan_capture.py DATABASE CONSTRAINTS [--seed N] [--runs N] [--break-register TEXT]"""
+"""Usage: python3 checks/scan_capture.py DATABASE CONSTRAINTS [--seed N] [--runs N] [--break-register TEXT]
+       [--loaded-both INSTANCE ...]"""
 
 import argparse
 import glob
@@ -20,6 +21,8 @@ TOP = "scan_capture_tb"
 CHAINS = 8
 MACRO_COUNT = 8
 COLUMNS = ["instance", "chain", "position", "inversions", "value", "qn", "scan_in"]
+WATCH = "scan_capture_watch"
+SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 
 
 def fail(message):
@@ -51,7 +54,7 @@ def read_constraints(path):
     return rows
 
 
-def load_pattern(traced, rows, seed, flipped):
+def load_pattern(traced, rows, seed, flipped, forced=()):
     """One word of scan_in per load edge. The flop at position p of a chain
     takes the bit presented p edges before the last one."""
     generator = random.Random(seed)
@@ -60,7 +63,69 @@ def load_pattern(traced, rows, seed, flipped):
     for row in rows:
         bit = row["scan_in"] ^ (1 if row["instance"] == flipped else 0)
         words[cycles - 1 - row["position"]][row["chain"]] = bit
+    for chain, position, bit in forced:
+        words[cycles - 1 - position][chain] = bit
     return ["".join(str(word[chain]) for chain in reversed(range(CHAINS))) for word in words]
+
+
+def verilog_name(instance):
+    name = instance.replace("\\", "")
+    return name if SIMPLE_NAME.match(name) else f"\\{name} "
+
+
+# QN and D of each watched flop at the capture edge, and QN after it
+def write_watch(path, watched):
+    lines = [f"module {WATCH};", "", "  always @(posedge scan_capture_tb.clk) begin",
+             "    if (scan_capture_tb.capture) begin"]
+    for index, flop in enumerate(watched):
+        pins = f"scan_capture_tb.dut.{verilog_name(flop['instance'])}"
+        lines.append(f'      $display("watch {index} edge %b %b", {pins}.QN, {pins}.D);')
+    lines += ["    end", "  end", "", "  always @(scan_capture_tb.compare_memories) begin"]
+    for index, flop in enumerate(watched):
+        pins = f"scan_capture_tb.dut.{verilog_name(flop['instance'])}"
+        lines.append(f'    $display("watch {index} after %b", {pins}.QN);')
+    lines += ["  end", "", "endmodule", ""]
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines))
+
+
+def check_watch(watched, state, lines, unload_path, traced):
+    """Problems of one load for the watched flops: the loaded state, the
+    captured state against D, and the unloaded bit against D."""
+    problems = []
+    seen = {}
+    for line in lines:
+        if match := re.match(r"watch (\d+) (edge|after) ([01xz]) ?([01xz])?$", line):
+            seen.setdefault(int(match.group(1)), {})[match.group(2)] = match.group(3, 4)
+    unload = []
+    if os.path.isfile(unload_path):
+        with open(unload_path) as stream:
+            unload = [line.strip() for line in stream if line.strip()]
+    for index, flop in enumerate(watched):
+        name = flop["instance"]
+        found = seen.get(index, {})
+        if "edge" not in found or "after" not in found:
+            problems.append(f"{name}: not sampled at the capture edge")
+            continue
+        qn_before, d = found["edge"]
+        qn_after = found["after"][0]
+        if qn_before != str(1 - state):
+            problems.append(f"{name}: loaded with {state}, QN {qn_before} at the capture edge")
+        if d not in "01":
+            problems.append(f"{name}: D is {d} at the capture edge")
+            continue
+        if qn_after != str(1 - int(d)):
+            problems.append(f"{name}: D {d} at the capture edge, QN {qn_after} after it")
+        entry = traced["chains"][flop["chain"]]
+        shifts = len(entry["flops"]) - 1 - flop["position"]
+        expected = int(d) ^ ((1 + entry["inverting"] - flop["inversions"]) % 2)
+        if shifts >= len(unload) or len(unload[shifts]) != CHAINS:
+            problems.append(f"{name}: no unload word {shifts} in {unload_path}")
+            continue
+        bit = unload[shifts][CHAINS - 1 - flop["chain"]]
+        if bit != str(expected):
+            problems.append(f"{name}: captured {d}, unloaded as {bit} after {shifts} shifts, expected {expected}")
+    return problems
 
 
 def main():
@@ -71,6 +136,9 @@ def main():
     parser.add_argument("--runs", type=int, default=3, help="loads that obey the constraints")
     parser.add_argument("--break-register", default="u_ingress.w_we$",
                         help="text that names the one register loaded with 1 in the breaking load")
+    parser.add_argument("--loaded-both", action="append", default=[], metavar="INSTANCE",
+                        help="flop that must be loaded with 0 and with 1, and whose captured value is unloaded "
+                             "and compared with its D, repeatable")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
     args = parser.parse_args()
 
@@ -78,6 +146,8 @@ def main():
         fail("run from the repository root")
     if args.runs < 1:
         fail("--runs must be at least 1")
+    if args.loaded_both and args.runs < 2:
+        fail("--loaded-both needs --runs of at least 2")
     for tool in ("openroad", "iverilog", "vvp"):
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
@@ -136,12 +206,35 @@ def main():
     if len(breaking) != 1:
         fail(f"{len(breaking)} constrained registers match '{args.break_register}', not 1")
 
+    # flops to be loaded with both values, named with or without the
+    # backslashes of the database
+    watched = []
+    constrained = {row["instance"].replace("\\", "") for row in rows}
+    places = {}
+    for chain, entry in enumerate(traced["chains"]):
+        for position, flop in enumerate(entry["flops"]):
+            places[flop.replace("\\", "")] = (flop, chain, position)
+    for given in dict.fromkeys(args.loaded_both):
+        if given.replace("\\", "") in constrained:
+            fail(f"{given} is held at 0 by the constraints, so no load that obeys them gives it 1")
+        if given.replace("\\", "") not in places:
+            fail(f"{given} is in no scan chain of the database")
+        name, chain, position = places[given.replace("\\", "")]
+        watched.append({"instance": name, "chain": chain, "position": position,
+                        "inversions": traced["chains"][chain]["inversions"][position]})
+
     # simulation
     scan_flush.simulation_netlist(netlist, simulated, memory_suffix="_capture")
     compile_log = os.path.join(work, "compile.log")
     sources = [BENCH, simulated, "sim/icg_model.sv", scan_flush.BENCH] + macros + models
+    tops = ["-s", TOP]
+    if watched:
+        watch = os.path.join(work, "watch.sv")
+        write_watch(watch, watched)
+        sources.append(watch)
+        tops += ["-s", WATCH]
     with open(compile_log, "w") as log:
-        done = subprocess.run(scan_flush.pinned(["iverilog", "-g2012", "-s", TOP, "-o", image] + sources),
+        done = subprocess.run(scan_flush.pinned(["iverilog", "-g2012"] + tops + ["-o", image] + sources),
                               stdout=log, stderr=subprocess.STDOUT)
     if done.returncode != 0 or not os.path.isfile(image):
         fail(f"compile error, see {compile_log}")
@@ -150,27 +243,40 @@ def main():
     loads.append(("breaks", args.seed, breaking[0]))
     problems = []
     outcomes = []
+    checked = {flop["instance"]: set() for flop in watched}
 
-    # the loads run side by side on the CPUs given
+    # the loads run side by side on the CPUs given, and the watched flops
+    # take 0 and 1 in turn
     started = []
-    for kind, seed, flipped in loads:
+    for index, (kind, seed, flipped) in enumerate(loads):
         name = f"{kind}_seed{seed}"
         pattern = os.path.join(work, f"{name}.pattern")
-        words = load_pattern(traced, rows, seed, flipped)
+        state = index % 2
+        forced = []
+        for flop in watched:
+            bit = (1 - state) ^ (flop["inversions"] % 2)
+            forced.append((flop["chain"], flop["position"], bit))
+        words = load_pattern(traced, rows, seed, flipped, forced)
         with open(pattern, "w") as stream:
             stream.write("\n".join(words) + "\n")
         sim_log = os.path.join(work, f"{name}.log")
+        unload = os.path.join(work, f"{name}.unload")
+        if os.path.exists(unload):
+            os.remove(unload)
+        plusargs = [f"+pattern={pattern}", f"+cycles={len(words)}"]
+        if watched:
+            shifts = max(len(traced["chains"][flop["chain"]]["flops"]) - flop["position"] for flop in watched)
+            plusargs += [f"+unload={unload}", f"+unload_cycles={shifts}"]
         with open(sim_log, "w") as log:
-            process = subprocess.Popen(scan_flush.pinned(["vvp", "-n", image, f"+pattern={pattern}",
-                                                          f"+cycles={len(words)}"]),
+            process = subprocess.Popen(scan_flush.pinned(["vvp", "-n", image] + plusargs),
                                        stdout=log, stderr=subprocess.STDOUT)
-        started.append((kind, seed, flipped, name, sim_log, process))
-    for kind, seed, flipped, name, sim_log, process in started:
+        started.append((kind, seed, flipped, name, sim_log, process, state, unload))
+    for kind, seed, flipped, name, sim_log, process, state, unload in started:
         try:
             process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            for *_, other in started:
-                other.kill()
+            for entry in started:
+                entry[5].kill()
             fail(f"simulation ran past {args.timeout} s, see {sim_log}")
         with open(sim_log) as stream:
             lines = [line.rstrip("\n") for line in stream]
@@ -189,6 +295,13 @@ def main():
             continue
         probes, selected, written, changed = summary
         outcomes.append((kind, seed, selected, written, changed, memories))
+        if watched:
+            watch_problems = check_watch(watched, state, lines, unload, traced)
+            problems += [f"{name}: {problem}" for problem in watch_problems]
+            if kind == "obeys":
+                for flop in watched:
+                    if not any(problem.startswith(flop["instance"] + ":") for problem in watch_problems):
+                        checked[flop["instance"]].add(state)
         if probes != MACRO_COUNT:
             problems.append(f"{name}: {probes} SRAM probes reported, not {MACRO_COUNT}")
         elif kind == "obeys" and (selected or written or changed):
@@ -206,6 +319,12 @@ def main():
         for line in memories:
             if kind == "breaks" or selected:
                 print(f"    {line.replace(TOP + '.dut.', '', 1)}")
+    for flop in watched:
+        states = sorted(checked[flop["instance"]])
+        print(f"{flop['instance']}: chain {flop['chain']} position {flop['position']}, "
+              f"loaded and captured with {' and '.join(map(str, states)) or 'no value'}")
+        if states != [0, 1]:
+            problems.append(f"{flop['instance']} was not loaded and captured with both 0 and 1")
     for problem in problems[:30]:
         print(f"  {problem}")
     if problems:

@@ -31,6 +31,9 @@ module scan_capture_tb;
 
   logic [CHAINS-1:0] pattern [DEPTH];
   string pattern_file;
+  string unload_file;
+  int unload_stream;
+  int unload_cycles;
   int cycles;
 
   // filled in by the SRAM probes
@@ -76,6 +79,17 @@ module scan_capture_tb;
 
     $display("CAPTURE DONE: %0d probes, %0d macros selected, %0d written, %0d words changed",
              probes, selected, written, changed);
+
+    // unload, one line of scan_out before each shift edge
+    if ($value$plusargs("unload=%s", unload_file)) begin
+      if (!$value$plusargs("unload_cycles=%d", unload_cycles)) unload_cycles = cycles;
+      unload_stream = $fopen(unload_file, "w");
+      for (int index = 0; index < unload_cycles; index++) begin
+        if (index > 0) @(negedge clk);
+        $fdisplay(unload_stream, "%b", scan_out);
+      end
+      $fclose(unload_stream);
+    end
     $finish;
   end
 

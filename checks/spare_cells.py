@@ -1,4 +1,5 @@
-"""Usage: openroad -python -exit checks/spare_cells.py DATABASE [--pitch-limit UM] [--coverage UM] [--chains TXT]"""
+"""Usage: openroad -python -exit checks/spare_cells.py DATABASE [--pitch-limit UM] [--coverage UM] [--chains TXT]
+       [--used CELLS_TXT]"""
 
 import argparse
 import collections
@@ -137,18 +138,36 @@ def read_chains(path):
     return names
 
 
+def read_used(path):
+    """Spares that an ECO took into the logic: lines of role, instance and master."""
+    used = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 3 or not fields[1].startswith("spare_"):
+                fail(f"{path} line {number} cannot be read: {line.strip()}")
+            used[fields[1]] = fields[2]
+    if not used:
+        fail(f"{path} lists no cell")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare cell groups of a placed or finished database")
     parser.add_argument("database")
     parser.add_argument("--pitch-limit", type=float, default=35.0, help="largest spacing between neighbouring groups, um")
     parser.add_argument("--coverage", type=float, default=25.0, help="largest distance from a row point to a group, um")
     parser.add_argument("--chains", help="scan chain record that no spare flop may appear in")
+    parser.add_argument("--used", help="spares that an ECO connected, which must no longer be tied")
     arguments = parser.parse_args(sys.argv[1:])
 
-    for path in (arguments.database, arguments.chains):
+    for path in (arguments.database, arguments.chains, arguments.used):
         if path is not None and not os.path.isfile(path):
             fail(f"{path} is missing")
     chained = read_chains(arguments.chains) if arguments.chains else None
+    used = read_used(arguments.used) if arguments.used else {}
 
     from openroad import Design, Tech
 
@@ -203,13 +222,26 @@ def main():
     open_problems = []
     touch_problems = []
     clock_problems = []
+    used_problems = []
     tie_nets = set()
     gate_count = 0
     flop_count = 0
+    for name, master in sorted(used.items()):
+        inst = block.findInst(name)
+        if inst is None or inst.getMaster().getName() != master:
+            used_problems.append(f"{name} of {master} is not in the database")
+            continue
+        for iterm in signal_iterms(inst, "input"):
+            driver, reason = tie_driver(iterm)
+            if driver is not None:
+                used_problems.append(f"{name}/{iterm.getMTerm().getName()} is still tied")
+        for iterm in signal_iterms(inst, "output"):
+            if iterm.getNet() is None:
+                used_problems.append(f"{name}/{iterm.getMTerm().getName()} drives nothing")
     for number, insts in sorted(groups.items()):
         for inst in insts:
             master = inst.getMaster().getName()
-            if TIE_LOW.match(master):
+            if TIE_LOW.match(master) or inst.getName() in used:
                 continue
             is_flop = bool(FLOP.match(master))
             for iterm in signal_iterms(inst, "input"):
@@ -243,6 +275,8 @@ def main():
     for name in sorted(tie_nets):
         if not block.findNet(name).isDoNotTouch():
             touch_problems.append(f"tie net {name} is not dont_touch")
+    if used:
+        check.verdict("used spares", used_problems, f" ({len(used)} cells connected, none tied)")
     check.verdict("tie-offs", tie_problems, f" (every input of {gate_count} gates and D, SI, SE of {flop_count} flops "
                                             f"on {len(tie_nets)} low tie nets)")
     check.verdict("open outputs", open_problems)
@@ -296,6 +330,20 @@ def main():
                         f"from the nearest group")
     check.verdict("coverage", problems, f" (every one of {len(points)} row points within {worst:.1f} um of a group, "
                                         f"limit {arguments.coverage:g} um)")
+
+    # what remains of each kind after an ECO
+    if used:
+        print(f"{'kind':<22} {'left':>5} {'used':>5} {'worst row point um':>18}")
+        kinds = collections.defaultdict(list)
+        for number, insts in groups.items():
+            for inst in insts:
+                if inst.getName() not in used and not TIE_LOW.match(inst.getMaster().getName()):
+                    kinds[inst.getMaster().getName()].append(center(inst))
+        for master in sorted(GROUP):
+            places = kinds[master]
+            reach = max(min(math.hypot(px - x, py - y) for x, y in places) for px, py in points) / scale if places else math.inf
+            taken = sum(1 for name in used.values() if name == master)
+            print(f"{master:<22} {len(places):>5} {taken:>5} {reach:>18.1f}")
 
     if check.failures:
         print(f"FAIL {check.failures} spare cell checks on {arguments.database}")

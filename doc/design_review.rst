@@ -277,3 +277,66 @@ plan was reviewed the same way, and findings F1 to F5 come from that review.
        and every spare master is named from the kit's LEF.
      - the spare-cell check, which reads the group contents from the placed
        and final databases
+
+Release 2.1
+-----------
+
+Release 2.1 holds the decisions off until the configuration has been written,
+as a change in metal alone on the Release 2.0 layout built from its spare
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The write strobe and reset sit with the ingress and configuration
+       units and the decide logic with the decision unit. One x1 spare
+       driving the crossing reaches the 320 ps input slew limit at SS at
+       about 23 fF (about 110 um of wire).
+     - high
+     - Strobe, next state and flop come from a group beside the
+       configuration unit, the decide gate from a group beside the decision
+       unit, and the inverter of ``reg_we`` from the group beside its
+       register. No new net driven by an x1 spare may span more than 90 um,
+       which the edit checks, and a longer one would take spare BUFx2
+       repeaters.
+     - sign-off slew and capacitance checks at npd_eco2, and the new-net
+       table of the run record with driver, length, load and SS slew
+   * - G2
+     - The nearest chain can be one of 925 flops, which gives 926. The flop
+       has only QN, so every later flop of its chain changes inversion, and
+       ATPG cell constraints from the Release 2.0 database would load a 1
+       into a memory write enable.
+     - medium
+     - The flop joins one of the six chains of 924 flops, and the chain
+       record, the SCANDEF and the ATPG cell constraints are written again
+       from the ECO database.
+     - the scan flush through the 8 chains with the new SCANDEF and idle
+       memories, and the capture test with the new constraints, which loads
+       the enable flop with 0 and with 1
+   * - G3
+     - Gating the center-valid input of ``npd_decision`` also stops
+       ``rec_valid``, so no record leaves until the enabling write.
+     - medium
+     - ``npd_decision`` takes the enable on an input of its own, ANDed into
+       decide alone. The netlist edit moves only the center-valid load whose
+       cone reaches the decision stage registers.
+     - the bench run of rounds after reset before the enabling write, which
+       compares every record's cycle with an enabled stream, the mutant that
+       gates the record valid, and the rtl check at npd_eco2
+   * - G4
+     - The plan placed the worst path of Release 2.0 in the decision loop,
+       where the 2.0 record puts it in the parser, and gave no 2.0 slack for
+       the cone that the change touches.
+     - low
+     - The 2.0 slack of the compare cone and of the center-valid path is
+       read from the ECO's timing sessions on the Release 2.0 database,
+       which agree with sign-off, before the edit.
+     - the run record, which lists that cone's slack before and after the
+       ECO
