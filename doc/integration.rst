@@ -358,7 +358,9 @@ shift or site mask mixes two centers. The procedure is as follows.
 1. After power-up, apply reset.
 2. Send one WEIGHT packet for each weight word in use (18 words at 31 lanes,
    9 for each grid) and one REGISTER packet for each register whose value is
-   not 0.
+   not 0. In Release 2.1 THRESH1 of grid Z (address 0x33) is written last,
+   even when its value is 0, because that write sets the decision enable
+   (Registers, interface document). Until then no site takes a decision.
 3. Send the ROUND packets of the stream.
 4. For a network change, send a FLUSH, which releases the records of the last
    two centers, then the new WEIGHT and REGISTER packets, then the rounds of
@@ -442,6 +444,16 @@ cell constraints come from its own database.
    * - 3, 7
      - 925
      - inverted
+
+Release 2.1 joins its decision enable flop, the spare ``spare_20_flop0``, to
+chain 4 at position 327, between ``lane_act[85]`` and ``lane_act[28]``. Chain 4
+then holds 925 flops like chains 3 and 7, and every later flop of chain 4
+changes its inversion. The chain record, the SCANDEF and the ATPG cell
+constraints of Release 2.1 are therefore written from its own database. The
+flop's ``SE`` joins the ``scan_en`` branch of its neighbours, and a spare BUFx2
+(``spare_20_buf0``) in front of ``lane_act[28]`` keeps the hop's hold at FF. A
+capture test on the ECO database loads the enable with 0 and with 1 and checks
+the captured value.
 
 The SDFH flops have only an inverting output, so the flop at position ``p`` of
 a chain holds the value shifted in at ``scan_in`` inverted ``p`` times, and a
@@ -793,6 +805,42 @@ A metal-only change connects a spare as follows:
    and needs no change. The flop has only the inverted output ``QN``.
 #. The changed nets are routed and extracted again, and the change is signed
    off like any ECO.
+
+Release 2.1 connects six spares and leaves the other 384 cells and all 30
+groups in place. Every group keeps at least ten of its cells, and every row
+point still lies within 22.3 um of a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instance
+     - Master
+     - Use in Release 2.1
+   * - ``spare_9_inv0``
+     - ``INVx1_ASAP7_75t_R``
+     - ``reg_we`` from its register's ``QN``, beside that register
+   * - ``spare_20_nand1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - write strobe of address 0x33, low
+   * - ``spare_20_aoi0``
+     - ``AOI22x1_ASAP7_75t_R``
+     - next state, with both inputs of one pair on the reset
+   * - ``spare_20_flop0``
+     - ``SDFHx1_ASAP7_75t_R``
+     - decision enable, ``QN`` low when enabled, in scan chain 4
+   * - ``spare_27_ao0``
+     - ``AO22x1_ASAP7_75t_R``
+     - decide gate beside the decision unit, the inverted center valid ORed
+       with the inverted enable
+   * - ``spare_20_buf0``
+     - ``BUFx2_ASAP7_75t_R``
+     - hold delay on the scan hop after the enable flop
+
+After Release 2.1 the nearest unused AO22x1 can lie 31.5 um from a row point,
+and the nearest AOI22x1 or BUFx2 25.8 um, against at most 22.4 um for the
+kinds that each group holds twice. The spare check of the project lists the
+used cells and prints these distances for every kind.
 
 Open weaknesses
 ---------------

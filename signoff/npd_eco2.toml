@@ -46,6 +46,8 @@ reason = "bits 47:41 of both residual beats are specified as 0 (Sphalerite-NPD i
 start = "build/r2/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "M8", "M9", "V7", "V8"]
+except = ["eco2_*", "spare_*_low*", "_00326_", "_38013_", "net5253", "net5522", "rst_config", "clknet_tree_143"]
+reason = """The cell pins of ASAP7 lie on M1, so every pin that the ECO connects or cuts takes or loses a V1 via, whose bottom pad is an M1 shape. These are the new nets (eco2_*), the spare tie nets that lose an input, and the existing nets that gain or lose a pin: reg_we from its register, the address decode, the inverted center valid, a scan_en branch and the true rst_config. The router also moved a leaf net of the clock tree (clknet_tree_143) to clear spacing to the new wires, with a V1 via of its own at an existing pin. make eco2-masks holds M1 to via pads alone, with no M1 wire added or removed."""
 
 [[goal]]
 figure = "cells_added"

@@ -1,5 +1,6 @@
 set flow_dir [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow]
 source [file join $flow_dir common.tcl]
+source [file join $flow_dir corners.tcl]
 source [file join [file dirname [file normalize [info script]]] gates.tcl]
 source [file join [file dirname [file normalize [info script]]] scan.tcl]
 

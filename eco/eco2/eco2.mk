@@ -153,7 +153,7 @@ eco2-views: $(ECO2_VIEW_FILES) scripts/view_figures.py
 	@for view in $(ECO2_VIEW_FILES); do \
 	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done
-	$(PYTHON) scripts/view_figures.py $(ECO2)/views --timing $(ECO2)/reports/final_timing.txt
+	$(PYTHON) scripts/view_figures.py $(ECO2)/views
 
 eco2_view_session = @mkdir -p $(ECO2)/views $(ECO2)/logs; \
   log=$(ECO2)/logs/views_$(1).log; \
@@ -206,7 +206,7 @@ eco2-function: $(ECO2_SRC)/design.json
 	signoff run signoff/npd_eco2.toml --only lock,design,bench -j 3 --out build/signoff/eco2_function
 
 # own checks on the ECO database
-ECO2_OWN_CHECKS := eco2-start eco2-new-nets eco2-reset-x-sim eco2-scan-flush eco2-scan-capture eco2-clock-tree eco2-vt-share \
+ECO2_OWN_CHECKS := eco2-start eco2-masks eco2-new-nets eco2-reset-x-sim eco2-scan-flush eco2-scan-capture eco2-clock-tree eco2-vt-share \
   eco2-hold-cells eco2-spare-cells eco2-scan-en-tree
 .PHONY: eco2-own-checks $(ECO2_OWN_CHECKS) eco2-planted
 eco2-own-checks: $(ECO2_OWN_CHECKS)
@@ -216,6 +216,13 @@ eco2-start:
 	@sha256sum --quiet -c eco/eco2/release_2.0.sha256 \
 	  || { echo "eco2-start: $(ECO2_START) is not the Release 2.0 database of the release run"; exit 1; }
 	@echo "PASS eco2-start: $(ECO2_START) is the Release 2.0 database"
+
+# The masks that the ECO changed against Release 2.0. On M1 only the pads
+# of V1 vias at the connected pins may change.
+eco2-masks: $(ECO2)/final.odb
+	$(OPENROAD_PYTHON) eco/eco2/masks.py $(ECO2_START) $(ECO2)/final.odb --pads-only M1 > $(ECO2)/reports/masks.txt 2> $(ECO2)/logs/masks.log \
+	  || { tail -n 20 $(ECO2)/reports/masks.txt $(ECO2)/logs/masks.log; exit 1; }
+	@cat $(ECO2)/reports/masks.txt
 
 # every touched net routed and within the slew and capacitance limits at SS
 eco2-new-nets: $(ECO2)/final.odb $(ECO2)/final.spef
@@ -280,13 +287,10 @@ eco2-signoff-run: $(ECO2_SRC)/design.json $(ECO2_NETLIST)
 	$(if $(RECORD),$(PIN_CPUS) flock build/signoff/record.lock signoff run signoff/npd_eco2.toml --record --out build/signoff/eco2_record -j $(SIGNOFF_JOBS))
 	$(PIN_CPUS) signoff run signoff/npd_eco2.toml --release --out build/signoff/npd_eco2 -j $(SIGNOFF_JOBS)
 
-# run records: the worst paths of the sign-off, the masks that the ECO
-# changed against Release 2.0, and the picture of the ECO windows
+# run records: the worst paths of the sign-off and the picture of the ECO
+# windows
 eco2-records:
 	$(PIN_CPUS) $(PYTHON) scripts/timing_record.py build/signoff/npd_eco2 > $(ECO2)/reports/timing_record.md
-	$(OPENROAD_PYTHON) eco/eco2/masks.py $(ECO2_START) $(ECO2)/final.odb > $(ECO2)/reports/masks.txt 2> $(ECO2)/logs/masks.log \
-	  || { tail -n 20 $(ECO2)/reports/masks.txt $(ECO2)/logs/masks.log; exit 1; }
-	@cat $(ECO2)/reports/masks.txt
 	$(OPENROAD_PYTHON) eco/eco2/window_image.py $(ECO2_START) $(ECO2)/final.odb $(ECO2)/eco2_touched.txt $(ECO2)/eco2_cells.txt \
 	  $(ECO2)/reports/eco2_windows.png > $(ECO2)/logs/window_image.log 2>&1 || { tail -n 20 $(ECO2)/logs/window_image.log; exit 1; }
 	@tail -n 1 $(ECO2)/logs/window_image.log

@@ -1,4 +1,4 @@
-"""Usage: openroad -python -exit eco/eco2/masks.py START_ODB ECO_ODB"""
+"""Usage: openroad -python -exit eco/eco2/masks.py START_ODB ECO_ODB [--pads-only LAYER...]"""
 
 import os
 import pickle
@@ -114,9 +114,17 @@ def finish_read(path, child, dump):
 
 def main():
     warnings.filterwarnings("ignore", category=DeprecationWarning)
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    pads_only = []
+    if "--pads-only" in arguments:
+        index = arguments.index("--pads-only")
+        pads_only = arguments[index + 1:]
+        arguments = arguments[:index]
+        if not pads_only:
+            fail("--pads-only names no layer")
+    if len(arguments) != 2:
         fail(__doc__)
-    start_path, eco_path = sys.argv[1:]
+    start_path, eco_path = arguments
     for path in (start_path, eco_path):
         if not os.path.isfile(path):
             fail(f"{path} not found")
@@ -189,6 +197,15 @@ def main():
     print(f"special net shapes: {special_counts['removed']} removed, {special_counts['added']} added")
     print(f"nets whose wires changed: {len(changed)} "
           f"({sum(1 for item in changed if item[1] == 'signal')} signal, {sum(1 for item in changed if item[1] == 'special')} special)")
+
+    # layers on which only the pads of new or removed vias may change
+    for layer in pads_only:
+        if layer not in start_layers:
+            fail(f"no layer {layer}")
+        wires = removed[layer] - via_removed[layer] + added[layer] - via_added[layer]
+        if wires:
+            fail(f"{wires} shapes on {layer} that are not via pads changed")
+        print(f"PASS {layer}: only via pads changed ({via_removed[layer]} removed, {via_added[layer]} added)")
 
 
 main()
