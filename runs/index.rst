@@ -188,3 +188,13 @@ reached (taps included after the floorplan).
      - 0
      - 7,974.7
      - r2_release_run
+   * - Release 2.1 development build, ECO on the Release 2.0 release database
+     - ``4325a56``
+     - ECO edit, route of 16 nets and finish; sign-off of npd_eco2 passes but for ``record``
+     - +30.5 ps (shift +502.7 ps)
+     - 0
+     - +11.6 ps (FF)
+     - n/a
+     - 0
+     - 7,974.7
+     - eco2_release_run

@@ -8,120 +8,118 @@ centered two rounds back on an 8 x 31 multiply-accumulate array fed by four
 residual syndromes (64-bit stream) and the corrections (32-bit stream). It is
 implemented flat on ASAP7 at 1.0 GHz in the slow corner.
 
-<img src="runs/placement_r2_release_run.png" width="480" alt="Release 2.0 placement by unit">
+<img src="runs/eco2_windows.png" width="520" alt="Release 2.1 ECO windows">
 
-Release 2.0 placement by unit, with the 30 spare groups ringed in red (drawn
-by flow/placement_image.py). The routed layout is in
+The Release 2.1 ECO on the Release 2.0 layout: the six spare cells that it
+connects in groups 9, 20 and 27, the wires of its new nets (orange) and of
+the existing nets that it changes (black), drawn by eco/eco2/window_image.py
+from the development build. The placement of Release 2.0 is in
+runs/placement_r2_release_run.png and its routed layout in
 runs/r2_release_run.rst.
 
-**Release 2.0** is a second implementation of the Release 1.1 function on the
-same outline. It keeps the RTL, bench and constraints of Release 1.1 (the
-patched copy that `make eco1-src` writes, synthesized afresh) and changes the
-flow where the hold buffers of Release 1.1 came from: the scan chains are
-stitched again after the clock tree in its order, the memories are clocked
-ahead of the registers that feed them, and the route repair's hold margin is
-derived from the slack that its re-route moves, in place of a flat 20 ps. It
-adds 30 groups of spare cells for later metal-only changes. The trace that
-chose these fixes is runs/r2_trace.rst.
+**Release 2.1** holds the decisions off after reset until the configuration
+has been written. A decision enable, cleared by reset and set by the
+REGISTER write of THRESH1 of grid Z (address 0x33), gates the decide term of
+every site, so a block that receives rounds before it is configured passes
+each round's syndrome through as its residual with no correction (interface
+document, Registers). It is a change in metal alone on the Release 2.0
+database, built from the spare cells that Release 2.0 designed in: an
+inverter, a NAND2, an AOI22 and a flop beside the configuration unit, an
+AO22 beside the decision unit and a BUFx2 for hold. The flop joins scan chain
+4. The RTL, bench and cases of 2.1 are a patch (eco/eco2/eco2.patch) on a
+copy of the Release 1.1 sources, and the ECO scripts are in eco/eco2.
 
-**Releases 1.0 and 1.1** stay buildable and are signed off beside it by
-`make signoff`. Release 1.0's databases are rebuilt bit for bit (its stage
-hashes are in eco/eco1/release_1.0_stages.txt; one SDC differs in the order
-of two lines, under What is open), and Release 1.1 is the scan-shift ECO on
-its final database. Their targets, figures and records are in
-runs/releases_1.0_1.1.md.
+**Release 2.0** is a second implementation of the Release 1.1 function on
+the same outline, without the hold buffers of Release 1.1 and with 30 spare
+groups (runs/release_2.0.md). **Releases 1.0 and 1.1** are the first
+implementation and its scan-shift ECO (runs/releases_1.0_1.1.md). All four
+stay buildable and `make signoff` signs them off together.
 
-## Targets and results of Release 2.0
+## Targets and results of Release 2.1
 
-The figures come from the Release 2.0 release run of commit `39e4f50`
-(runs/r2_release_run.rst), the sign-off command at level npd_r2 unless
-another source is named.
+The Release 2.1 figures come from the development build of the ECO scripts
+of commit `4325a56`, on the Release 2.0 database of the Release 2.0 release
+run, signed off in the runs `eco2_dev` and `eco2_frozen` and checked by the
+project's own scripts (runs/eco2_release_run.rst). The Release 2.0 figures
+are those of its release run (runs/release_2.0.md).
 
-| Target | Limit | Release 2.0 | Release 1.1 | Source |
+| Target | Limit | Release 2.1 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Cells inserted for hold | at most 1,500 | 867 | 8,407 | checks/hold_cells.py |
-| Standard-cell area, spares included | at most 8,120 um2 | 7,974.7 um2 | 8,457.0 um2 | goal `cell_area_um2` |
-| Power at TT, sustained workload | at most 66.0 mW | 65.90 mW | 66.53 mW | goal `power_mw` |
-| Spare cells | every row point within 25 um of a group | 30 groups, 22.3 um | none | checks/spare_cells.py |
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | | `frozen` goals |
+| Nets rerouted | at most 40 | 19 | | goal `nets_rerouted` |
+| Frozen against the Release 2.0 database | base layers, pins, pin order, outline, clock tree; M1, M8, M9, V7, V8 | unchanged, but 15 nets gain or lose V1 via pads on M1 (excepted, with reason) | | `frozen`, eco/eco2/masks.py |
+| Masks changed | each listed | M1 (via pads only), V1, M2 to M5, V2 to V5, M6 (one net) | | eco/eco2/masks.py |
+| New nets, SS | slew and capacitance within limits, no x1 spare over about 90 um | worst slew 222.2 ps of 320, longest x1-driven net 57.7 um | | eco/eco2/new_nets.tcl |
+| Setup at SS, TT and FF, both modes | met | +30.5 ps worst (func, SS) | +30.5 ps | `slack` |
+| Hold at SS, TT and FF, both modes | met | +11.6 ps worst (FF) | +11.7 ps | `slack` |
+| Slack of the new paths, func | met | setup +298.8 ps at SS, hold +51.9 ps at FF | | eco/eco2/report.tcl |
+| Decision stage registers, setup at SS | met | +31.2 ps (from `logit_grid`) | +31.2 ps | eco/eco2/report.tcl |
+| Scan | 8 chains of 924 or 925 flops, memories idle in shift | 5 of 924 and 3 of 925, flush and capture pass, enable loaded with 0 and 1 | 6 of 924, 2 of 925 | checks/scan_flush.py, checks/scan_capture.py |
+| Standard-cell area | at most 8,120 um2 | 7,974.7 um2 | 7,974.7 um2 | goal `cell_area_um2` |
+| Power at TT, sustained workload | at most 66.0 mW | 65.90 mW | 65.90 mW | goal `power_mw` |
+| Spare cells | used and remaining listed | 6 used, every row point within 22.3 um of a group | 30 groups, 22.3 um | checks/spare_cells.py |
 | Round time, sustained workload | at most 780 cycles | 751 cycles | 751 cycles | bench run `test=workload` |
-| Die area | at most 28,905 um2 | 28,904.4 um2, the same outline | the same | goal `die_area_um2` |
-| Setup at SS, TT and FF, both modes | met | +30.5 ps worst (func, SS) | +30.7 ps | `slack` |
-| Hold at SS, TT and FF, both modes | met | +11.7 ps worst (FF) | +9.1 ps | `slack` |
-| `scan_en` setup at SS, mode shift | met against 2.0 ns | +502.8 ps | +522.9 ps | `slack` |
-| Clock insertion at SS | at most 350 ps | 295.0 ps | 294.5 ps | checks/clock_tree.tcl |
-| Clock skew at SS | at most 80 ps | 39.2 ps | 46.2 ps | checks/clock_tree.tcl |
-| Clock-pin slew at TT | at most 60 ps | 55.2 ps | 36.6 ps | `clocks` |
-| Static IR drop | 3% per rail | 1.25% | 1.01% | `ir` |
+| Clock insertion and skew at SS | at most 350 and 80 ps | 295.0 and 39.3 ps, the enable flop included | 295.0 and 39.2 ps | checks/clock_tree.tcl |
+| Clock-pin slew at TT | at most 60 ps | 55.2 ps | 55.2 ps | `clocks` |
+| Static IR drop | 3% per rail | 1.25% | 1.25% | `ir` |
 | DRC, LVS | clean | clean | clean | `drc`, `lvs` |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.2%, LVT 14.8%, RVT 84.1% | SLVT 1.0%, LVT 13.2%, RVT 85.8% | checks/vt_share.py |
-| Scan | 8 chains through every flop but the spares, memories idle in shift | 8 chains of 924 or 925 flops, SCANDEF equal | the same | checks/scan_flush.py |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.2%, LVT 14.8%, RVT 84.1% | the same | checks/vt_share.py |
+| Die area | at most 28,905 um2 | 28,904.4 um2, the same outline | the same | goal `die_area_um2` |
 | Four-state reset simulation | no control output unknown | passed | passed | checks/reset_x_sim.py |
 
-The hold cells are 867 BUFx2, of which 215 lead to a scan input, against
-6,937 in Release 1.1. The memories, now clocked ahead of their registers,
-need 7. Power fell by 0.63 mW: 0.46 mW in the hold cells and 0.31 mW in the
-clock network, whose small leaves take smaller buffers, less 0.13 mW for the
-60 spare flops and their wires (runs/r2_release_run.rst).
+The ECO's own timing sessions, one corner and one mode a session, agree with
+the Release 2.0 sign-off to 0.001 ps on the Release 2.0 database
+(runs/eco2_timing_agreement.md). On that database the worst path into the
+decision stage registers, from `logit_grid` through the threshold compare,
+has +31.2 ps of setup at SS, and the cone from the center valid register
++413.4 ps. The enable joins that cone beside the center valid, which leaves
+it at +380.2 ps in Release 2.1, and the path from the enable flop has
++358.5 ps.
 
 ## What is closed
 
-The release run, one `make signoff NUM_THREADS=8 CPUS=0-6 ECO1_CPUS=0-6
-R2_CPUS=7-14 RECORD=1` on a clean checkout of commit `39e4f50` from an empty
-build folder, gave SIGNOFF PASS under the release bars at all three levels:
-npd (Release 1.0, 29 passed), npd_eco1 (Release 1.1, 31 passed, with frozen, goals, faults and record) and npd_r2
-(Release 2.0, 29 passed; frozen, antenna, rebuilt, levels and faults not
-applicable). Release 1.0 and 1.1 gave the figures of their own release runs
-again.
-
-Every target of Release 2.0 in the table is met. The hold cells, the spare
-coverage, the clock tree, the Vt shares, the scan flush through the 8 chains
-with the SCANDEF and idle memories, the capture test and the four-state reset
-simulation are the project's own checks (`make r2-own-checks`), and each of
-the new ones was seen failing on a planted input (`make r2-planted`): a spare
-group removed, a spare input left open, a spare flop's clock cut, and the
-8,388 hold cells of Release 1.0. The Release 1.0 stages of the release run
-gave the recorded Release 1.0 database (final.odb hash beginning
-`7f0ad4bc3d28`), and the Release 1.1 ECO ran on it again.
+On the development build every sign-off check of npd_eco2 passes but
+`record`, which fails until `RECORD=1` has written the level's row to
+runs/signoff.csv: bench (15 runs, with the seven enable tests), coverage,
+mutants, gatesim, equiv (against the 2.0 synthesized netlist with the same
+edit) and rtl (against the 2.1 RTL), frozen, the goals, slack, electrical,
+DRC, LVS, IR and the fault of the enable set by THRESH1 of grid X. The
+project's checks pass: the start database, the masks, the new nets, the
+reset simulation, the scan flush with the new chain record and SCANDEF, the
+capture test with the new ATPG cell constraints, the clock tree, the Vt
+shares, the hold cells and the spare cells, and `make eco2-planted` shows the
+spare check failing with the used cells unlisted and the capture test
+failing on an unchained flop. The 16 mutants of the new RTL lines are all
+killed. The Release 1.0 stage hashes now compare SDC files with their
+library-cell derates sorted, since OpenSTA writes them in the order of the
+cells' addresses, which changed between builds; the pending row is closed.
 
 ## What is open
 
-signoff/pending holds one row, `release-1.0-hashes`: of the 68 files
-recorded for the Release 1.0 stages, 67 are equal in the release run, every
-database and DEF among them, and `floorplan.sdc` differs only in the order of
-two `set_timing_derate` lines that the timer writes in an order that changed
-between builds. Its sorted lines are equal.
+signoff/pending is empty.
 
-These weaknesses are known and no check reports them:
-
-- The power goal is met by 0.10 mW (65.90 against 66.0 mW). The estimate
-  rests on the memories' typical-only timing and power views.
-- The flow's Vt recovery session, which reads the FF libraries first, reports
-  -423 ps of setup at SS after its swaps where sign-off reads +30.5 ps. The
-  likely cause is an arc that the SS libraries of some RVT cells lack; it was
-  not traced, and it can only have made the recovery keep more LVT cells.
-- The route repair still routes every signal wire again after it, and its
-  13 ps hold margin was derived from that re-route on the Release 1.0
-  database (runs/r2_trace.rst), not measured again on Release 2.0.
-- The HB delay cells stay barred. The hold repair picks one buffer master for
-  every repair, so they could not be kept to the paths that need more than
-  one buffer's delay, and no trial route of them was made.
-- The spare flops hang on the ungated tree, up to 84 um from their leaf
-  buffer. A metal-only change that uses one must check the slew and skew of
-  that leaf again. The spares are tied low only, so a gate input that must
-  be high needs a logic net (doc/integration.rst, Spare cells).
-- 130 input-port paths still take hold buffers, because the port budget
-  counts from the mean clock arrival and the ingress registers are clocked
-  later. The tree was not changed for them.
-- The RTL check proves 22,950 of 23,546 compare points; 596 in the array's
-  multipliers rest on its random runs. This was read from the release run,
-  not before placement.
-- Carried over from Releases 1.0 and 1.1 (runs/releases_1.0_1.1.md): two
-  mutant survivors, no fences, typical-only SRAM views and empty SRAM
-  layouts, no antenna rules in the LEF, no ATPG patterns beyond the SCANDEF
-  and the ATPG cell constraints, a bench that cannot detect a missing gate on
-  an activation memory or on `ce_in` alone (the scan flush covers them), a
-  capture test of one edge, and `make formal`, which was not rerun for
-  Release 1.1 or 2.0.
+- One `make signoff RECORD=1` of all four levels from a clean checkout was
+  started on commit `4325a56`; its result is in runs/eco2_release_run.rst.
+- The frozen check counts the bottom pad of every new V1 via as an M1
+  change, so M1 cannot stay unchanged when a pin on M1 is connected. The 15
+  nets that gain or lose such pads are excepted in signoff/npd_eco2.toml
+  with the reason, and eco/eco2/masks.py fails if any M1 shape other than a
+  via pad changes.
+- The router moved the wires of two nets that the edit did not touch, a
+  clock leaf net (`clknet_tree_143`) and one signal net, to clear spacing to
+  the new wires. Marking every other wire fixed did not stop it. The clock
+  tree check and sign-off pass with them.
+- One existing net that the ECO re-routes, the inverted center valid
+  (147.6 um, 13 loads), uses M6 as it did in Release 2.0.
+- The Vt recovery session of the flow still prints its stale figure; the
+  fix (timing again before the summary) was not applied, because the flow's
+  scripts are frozen for Releases 1.0 and 2.0.
+- Carried over from Release 2.0 (runs/release_2.0.md): the power goal is met
+  by 0.10 mW on typical-only memory views, HB delay cells barred without a
+  trial route, the 13 ps route margin not re-measured, 130 input-port paths
+  with hold buffers, 596 RTL compare points on random runs, and from
+  Releases 1.0 and 1.1 two mutant survivors, no fences, no antenna rules,
+  no ATPG patterns and `make formal` not rerun.
 
 ## Building and testing
 
@@ -142,17 +140,31 @@ through detailed placement with its checks and `signoff run --early`, the
 Release 1.1 bench and early run, and for Release 2.0 `signoff run
 signoff/npd_r2.toml --only lock,design`, its flow through detailed placement
 with `signoff run --early` on the placed database, and the spare-cell check
-on that database with its planted faults.
+on that database with its planted faults. For Release 2.1 it runs `signoff
+run signoff/npd_eco2.toml --only lock,design,bench`, the model's enable tests
+and the 16 mutants of the new RTL lines with a planted copy that must
+survive.
 
 `make signoff` rebuilds every level from a clean checkout and signs off all
-three: Release 1.0 (`signoff/npd.toml`) and its ECO, Release 1.1
+four: Release 1.0 (`signoff/npd.toml`) and its ECO, Release 1.1
 (`signoff/npd_eco1.toml`, on `ECO1_CPUS`), and beside them Release 2.0
-(`signoff/npd_r2.toml`, on `R2_CPUS`), each with its views, its own checks
-and its run records. `RECORD=1` first writes each level's figures to
-runs/signoff.csv in a sign-off run of its own. It runs outside CI, and took
-3 h 15 min on fifteen CPUs in the Release 2.0 release run. Every
-stage writes its database under `build/` and reruns only when the content of
-its inputs changes.
+(`signoff/npd_r2.toml`, on `R2_CPUS`) and its ECO, Release 2.1
+(`signoff/npd_eco2.toml`, on `ECO2_CPUS`, by default those of Release 2.0),
+each with its views, its own checks, its planted checks and its run records.
+It ends by holding the ECO's timing sessions to the Release 2.0 sign-off.
+`RECORD=1` first writes each level's figures to runs/signoff.csv in a
+sign-off run of its own. It runs outside CI, and took 3 h 15 min on fifteen
+CPUs for three levels in the Release 2.0 release run. Every stage writes its
+database under `build/` and reruns only when the content of its inputs
+changes.
+
+Release 2.1 targets: `make eco2-src` (the patched copy in build/eco2/src),
+`make eco2` (the edit, route and finish stages and the GDS in build/eco2),
+`make eco2-synth`, `make eco2-views`, `make eco2-signoff-run`, `make
+eco2-own-checks` (start database, masks, new nets, four-state reset
+simulation, scan flush, capture test with the enable loaded at 0 and 1,
+clock tree, Vt shares, hold cells, spare cells, scan_en tree), `make
+eco2-planted`, `make eco2-records` and `make eco2-timing-agreement`.
 
 Release 2.0 targets: `make r2-final` (GDS in build/r2), `make r2-views`,
 `make r2-signoff-run`, `make r2-own-checks` (four-state reset simulation,
