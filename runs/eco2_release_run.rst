@@ -167,6 +167,10 @@ with every other wire marked FIXED moved the same two nets, so the marking
 has no effect on the router. Sign-off counts 19 nets rerouted, against a
 goal of at most 40.
 
+The ECO windows are drawn in runs/eco2_windows.png (eco/eco2/window_image.py)
+and the routed layout of the development build in
+runs/routed_eco2_development_build.png (flow/layout_image.py).
+
 Results
 -------
 
