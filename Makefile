@@ -190,6 +190,7 @@ signoff-release-1.1:
 	$(MAKE) --no-print-directory eco1-views CPUS=$(ECO1_CPUS) || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff-run CPUS=$(ECO1_CPUS) || status=1; \
 	$(MAKE) --no-print-directory -k eco1-own-checks CPUS=$(ECO1_CPUS) || status=1; \
+	$(MAKE) --no-print-directory eco1-planted CPUS=$(ECO1_CPUS) || status=1; \
 	$(MAKE) --no-print-directory eco1-records CPUS=$(ECO1_CPUS) || status=1; \
 	exit $$status
 

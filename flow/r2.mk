@@ -167,5 +167,6 @@ signoff-release-2.0:
 	$(MAKE) --no-print-directory r2-views CPUS=$(R2_CPUS) || status=1; \
 	$(MAKE) --no-print-directory r2-signoff-run CPUS=$(R2_CPUS) || status=1; \
 	$(MAKE) --no-print-directory r2-own-checks CPUS=$(R2_CPUS) || status=1; \
+	$(MAKE) --no-print-directory r2-planted CPUS=$(R2_CPUS) || status=1; \
 	$(MAKE) --no-print-directory r2-records CPUS=$(R2_CPUS) || status=1; \
 	exit $$status
