@@ -248,5 +248,11 @@ The release run
 ---------------
 
 One ``make signoff NUM_THREADS=8 CPUS=0-6 ECO1_CPUS=0-6 R2_CPUS=7-14
-RECORD=1`` of commit ``4325a56`` was started on a fresh clone with an empty
-build folder. Its result is not part of this record.
+RECORD=1`` of commit ``91b40dd`` was started on a fresh clone with an empty
+build folder (a first start on ``4325a56`` was stopped after 14 minutes to
+add the planted checks of Releases 1.1 and 2.0 to ``make signoff``). Its
+result is not part of this record.
+
+A CI-like run of ``.ci/run`` on a clean clone of ``4325a56`` with an empty
+HOME passed in 1,089 s, niced beside the release run. Later commits change
+only the documents, the records and the ``make signoff`` sequence.

@@ -99,7 +99,7 @@ cells' addresses, which changed between builds; the pending row is closed.
 signoff/pending is empty.
 
 - One `make signoff RECORD=1` of all four levels from a clean checkout was
-  started on commit `4325a56`; its result is in runs/eco2_release_run.rst.
+  started on commit `91b40dd`; its result is in runs/eco2_release_run.rst.
 - The frozen check counts the bottom pad of every new V1 via as an M1
   change, so M1 cannot stay unchanged when a pin on M1 is connected. The 15
   nets that gain or lose such pads are excepted in signoff/npd_eco2.toml
