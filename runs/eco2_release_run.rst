@@ -12,8 +12,8 @@ The figures below come from the development build: the ECO scripts of
 commit ``4325a56`` run on the Release 2.0 database of the Release 2.0
 release run (``build/r2/final.odb``, SHA-256 beginning ``d3e1a03bad6b``),
 signed off in the runs ``eco2_dev`` (every check) and ``eco2_frozen`` (the
-frozen check with its exception). The release run of all four levels is
-described at the end.
+frozen check with its exception). The release run of all four levels, at the
+end, gave the same figures.
 
 Before the edit
 ---------------
@@ -168,8 +168,8 @@ has no effect on the router. Sign-off counts 19 nets rerouted, against a
 goal of at most 40.
 
 The ECO windows are drawn in runs/eco2_windows.png (eco/eco2/window_image.py)
-and the routed layout of the development build in
-runs/routed_eco2_development_build.png (flow/layout_image.py).
+and the routed layout in
+runs/routed_eco2_release_run.png (flow/layout_image.py, from the release run).
 
 Results
 -------
@@ -235,7 +235,6 @@ eco2-planted`` passed on the development build.
 Not run or not met
 ------------------
 
-- The release run of all four levels: see below.
 - The seven enable tests run in three of the twelve bench runs; no
   gate-level run of them was made beyond sign-off's gatesim.
 - The flow's Vt recovery summary was not fixed, since the flow is frozen for
@@ -247,12 +246,39 @@ Not run or not met
 The release run
 ---------------
 
-One ``make signoff NUM_THREADS=8 CPUS=0-6 ECO1_CPUS=0-6 R2_CPUS=7-14
-RECORD=1`` of commit ``91b40dd`` was started on a fresh clone with an empty
-build folder (a first start on ``4325a56`` was stopped after 14 minutes to
-add the planted checks of Releases 1.1 and 2.0 to ``make signoff``). Its
-result is not part of this record.
+The release run is one build of commit ``91b40dd`` on a fresh clone with an
+empty build folder and the locked limits beside it (a first start on
+``4325a56`` was stopped after 14 minutes to add the planted checks of
+Releases 1.1 and 2.0 to ``make signoff``):
 
-A CI-like run of ``.ci/run`` on a clean clone of ``4325a56`` with an empty
-HOME passed in 1,089 s, niced beside the release run. Later commits change
-only the documents, the records and the ``make signoff`` sequence.
+.. code-block:: text
+
+   make signoff NUM_THREADS=8 CPUS=0-6 ECO1_CPUS=0-6 R2_CPUS=7-14 RECORD=1
+
+It built Release 1.0 and its ECO on CPUs 0 to 6 and, beside them on CPUs 7 to
+14, Release 2.0 and then the ECO of Release 2.1 beside the sign-off of
+Release 2.0. It took 13,330 s (3 h 42 min) and ended with status
+0. Each level wrote runs/signoff.csv in a record run of its own
+and was then signed off with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS npd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS npd_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS npd_r2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS npd_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   figures: bench_round_cycles=751 synth_cells=54243 die_area_um2=28904 core_area_um2=27425 cell_area_um2=7974.7 wire_length_um=4.2271e+05 power_mw=65.9 period_ns=1 setup_slack_ns=0.030473 hold_slack_ns=0.011626 timed_endpoints=39664 exceptions=1 excepted_endpoints=0
+
+Release 2.0 was laid out again bit for bit (``build/r2/final.odb`` SHA-256
+beginning ``d3e1a03bad6b``, as ``make eco2-start`` checks), and the ECO chose
+the same cells and touched the same 16 nets as in the development build, so
+the figures above are those of the release run as well. The Release 1.0
+stage hashes passed with the SDC files compared with their library-cell
+derates sorted. At npd_eco2 both faults were caught: the enable set by
+THRESH1 of grid X failed the bench, and the flop left out of its chain failed
+the scan flush (``the record lists spare_``). Every own check passed at every
+level, and the planted checks of Releases 1.1, 2.0 and 2.1 ran inside the
+run and caught their planted inputs. The ECO's timing sessions agreed with
+the Release 2.0 sign-off of the run within 0.1 ps in both modes. The ECO
+window picture and the routed layout are redrawn from the release run
+(runs/eco2_windows.png, runs/routed_eco2_release_run.png).

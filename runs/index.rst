@@ -198,3 +198,13 @@ reached (taps included after the floorplan).
      - 0
      - 7,974.7
      - eco2_release_run
+   * - Release 2.1 release run
+     - ``91b40dd``
+     - ``make signoff`` from a clean checkout, release bars, SIGNOFF PASS at npd, npd_eco1, npd_r2 and npd_eco2
+     - +30.5 ps (shift +502.7 ps)
+     - 0
+     - +11.6 ps (FF)
+     - n/a
+     - 0
+     - 7,974.7
+     - eco2_release_run

@@ -25,6 +25,19 @@ npd_eco1,setup_slack_ns,0.030723
 npd_eco1,synth_cells,53904
 npd_eco1,timed_endpoints,39659
 npd_eco1,wire_length_um,428727
+npd_eco2,bench_round_cycles,751
+npd_eco2,cell_area_um2,7974.66
+npd_eco2,core_area_um2,27425
+npd_eco2,die_area_um2,28904.4
+npd_eco2,excepted_endpoints,0
+npd_eco2,exceptions,1
+npd_eco2,hold_slack_ns,0.011626
+npd_eco2,period_ns,1
+npd_eco2,power_mw,65.9001
+npd_eco2,setup_slack_ns,0.030473
+npd_eco2,synth_cells,54243
+npd_eco2,timed_endpoints,39664
+npd_eco2,wire_length_um,422708
 npd_r2,bench_round_cycles,751
 npd_r2,cell_area_um2,7974.66
 npd_r2,core_area_um2,27425

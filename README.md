@@ -13,7 +13,7 @@ implemented flat on ASAP7 at 1.0 GHz in the slow corner.
 The Release 2.1 ECO on the Release 2.0 layout: the six spare cells that it
 connects in groups 9, 20 and 27, the wires of its new nets (orange) and of
 the existing nets that it changes (black), drawn by eco/eco2/window_image.py
-from the development build. The placement of Release 2.0 is in
+from the Release 2.1 release run. The placement of Release 2.0 is in
 runs/placement_r2_release_run.png and its routed layout in
 runs/r2_release_run.rst.
 
@@ -37,11 +37,11 @@ stay buildable and `make signoff` signs them off together.
 
 ## Targets and results of Release 2.1
 
-The Release 2.1 figures come from the development build of the ECO scripts
-of commit `4325a56`, on the Release 2.0 database of the Release 2.0 release
-run, signed off in the runs `eco2_dev` and `eco2_frozen` and checked by the
-project's own scripts (runs/eco2_release_run.rst). The Release 2.0 figures
-are those of its release run (runs/release_2.0.md).
+The Release 2.1 figures come from the Release 2.1 release run of commit
+`91b40dd` (runs/eco2_release_run.rst), the sign-off command at level npd_eco2
+and the project's own scripts, and equal those of the development build. The
+Release 2.0 figures are those of its release run (runs/release_2.0.md), which
+the Release 2.1 release run gave again.
 
 | Target | Limit | Release 2.1 | Release 2.0 | Source |
 |---|---|---|---|---|
@@ -78,13 +78,20 @@ it at +380.2 ps in Release 2.1, and the path from the enable flop has
 
 ## What is closed
 
-On the development build every sign-off check of npd_eco2 passes but
-`record`, which fails until `RECORD=1` has written the level's row to
-runs/signoff.csv: bench (15 runs, with the seven enable tests), coverage,
+The release run, one `make signoff NUM_THREADS=8 CPUS=0-6 ECO1_CPUS=0-6
+R2_CPUS=7-14 RECORD=1` on a clean checkout of commit `91b40dd` from an empty
+build folder, took 13,330 s (3 h 42 min) and ended with status 0.
+It gave SIGNOFF PASS under the release bars at all four levels: npd (Release
+1.0, 29 passed), npd_eco1 (Release 1.1, 31 passed), npd_r2 (Release 2.0, 29
+passed) and npd_eco2 (Release 2.1, 31 passed, with frozen, goals, both
+faults and record). Release 2.0 was laid out again bit for bit (final
+database SHA-256 beginning `d3e1a03bad6b`), and the ECO made the same edit
+on it. At npd_eco2 every check passes: bench (15 runs, with the seven enable tests), coverage,
 mutants, gatesim, equiv (against the 2.0 synthesized netlist with the same
 edit) and rtl (against the 2.1 RTL), frozen, the goals, slack, electrical,
-DRC, LVS, IR and the fault of the enable set by THRESH1 of grid X. The
-project's checks pass: the start database, the masks, the new nets, the
+DRC, LVS, IR and both faults, the enable set by THRESH1 of grid X (caught by
+the bench) and the flop left out of its chain (caught by the scan flush).
+The project's checks pass in the run: the start database, the masks, the new nets, the
 reset simulation, the scan flush with the new chain record and SCANDEF, the
 capture test with the new ATPG cell constraints, the clock tree, the Vt
 shares, the hold cells and the spare cells, and `make eco2-planted` shows the
@@ -98,8 +105,6 @@ cells' addresses, which changed between builds; the pending row is closed.
 
 signoff/pending is empty.
 
-- One `make signoff RECORD=1` of all four levels from a clean checkout was
-  started on commit `91b40dd`; its result is in runs/eco2_release_run.rst.
 - The frozen check counts the bottom pad of every new V1 via as an M1
   change, so M1 cannot stay unchanged when a pin on M1 is connected. The 15
   nets that gain or lose such pads are excepted in signoff/npd_eco2.toml
@@ -153,8 +158,8 @@ four: Release 1.0 (`signoff/npd.toml`) and its ECO, Release 1.1
 each with its views, its own checks, its planted checks and its run records.
 It ends by holding the ECO's timing sessions to the Release 2.0 sign-off.
 `RECORD=1` first writes each level's figures to runs/signoff.csv in a
-sign-off run of its own. It runs outside CI, and took 3 h 15 min on fifteen
-CPUs for three levels in the Release 2.0 release run. Every stage writes its
+sign-off run of its own. It runs outside CI, and took 3 h 42 min on fifteen
+CPUs for the four levels in the Release 2.1 release run. Every stage writes its
 database under `build/` and reruns only when the content of its inputs
 changes.
 
