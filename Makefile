@@ -316,3 +316,4 @@ include eco/eco1/eco1.mk
 include flow/r2.mk
 include eco/eco2/eco2.mk
 include tests/eco2.mk
+include r3/r3.mk

@@ -227,6 +227,13 @@ if {$violations_after > $violations_before} {
   utl::error FLW 92 "the swaps left $violations_after slew or load violations"
 }
 
+# The swaps leave stale entries in the incremental slack record (-423.3 ps
+# in the Release 2.0 summary, where no path failed), so the summary is timed
+# afresh where VT_RETIME_SUMMARY is set. Releases 1.0 and 2.0 keep their
+# summaries as recorded.
+if {[info exists ::env(VT_RETIME_SUMMARY)] && $::env(VT_RETIME_SUMMARY)} {
+  sta::delays_invalid
+}
 lappend lines [share_line after] [leakage]
 set hold_after [worst_of_corners -min]
 if {$hold_after < min($hold_before, 0)} {

@@ -95,7 +95,10 @@ set liberty_args {}
 foreach lib $logic_libs {
     lappend liberty_args -liberty $lib
 }
-abc -script [file normalize flow/synth/abc.script] -D 1000 -constr $out/abc.constr \
+# ABC maps for the func period (SYNTH_PERIOD_PS, 1000 ps unless a release
+# sets its own)
+set period_ps [expr {[info exists ::env(SYNTH_PERIOD_PS)] ? $::env(SYNTH_PERIOD_PS) : 1000}]
+abc -script [file normalize flow/synth/abc.script] -D $period_ps -constr $out/abc.constr \
     {*}$liberty_args {*}$dont_use_args
 
 setundef -zero

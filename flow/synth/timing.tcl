@@ -20,10 +20,11 @@ link_design $top
 
 # A unit synthesized alone gets its clock and nothing else, which is
 # enough to time its register-to-register stages.
+set period_ps [expr {[info exists ::env(SYNTH_PERIOD_PS)] ? $::env(SYNTH_PERIOD_PS) : 1000}]
 if {$top eq "npd"} {
-    read_sdc constraints/func.sdc
+    read_sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
 } else {
-    create_clock -name clk_core -period 1000 [get_ports clk]
+    create_clock -name clk_core -period $period_ps [get_ports clk]
     set_clock_uncertainty -setup 30 [get_clocks clk_core]
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05

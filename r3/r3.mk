@@ -1,0 +1,156 @@
+# Release 3.0: the Release 2.1 function at 1.2 GHz (833 ps at SS), a new
+# implementation on the Release 2.1 footprint. Its sources are the Release
+# 2.1 patched copy with one more patch of RTL and constraints (r3/r3.patch),
+# applied to a copy in build/r3/src, so that every released source stays as
+# it is. Every target runs the flow in a make of its own with BUILD=build/r3.
+R3 := build/r3
+R3_SRC := $(R3)/src
+R3_PATCH := r3/r3.patch
+R3_NETLIST := $(R3)/synth/npd.v
+R3_SDC_FUNC := $(R3_SRC)/constraints/func.sdc
+R3_SDC_SHIFT := $(R3_SRC)/constraints/shift.sdc
+# the sub-make expands this, once r3-src has written the copy
+R3_CONSTRAINTS = $$(sort $$(wildcard $(R3_SRC)/constraints/*.sdc $(R3_SRC)/constraints/*/*.sdc))
+# the func period that synthesis maps for, in ps
+R3_PERIOD_PS = 833
+
+# The flow of Release 2.0 (chains in tree order, scan_en repaired in mode
+# shift, FF libraries first, spares) with the settings of Release 3.0.
+R3_SETTINGS = BUILD=$(R3) NETLIST=$(R3_NETLIST) \
+  SDC_FUNC=$(R3_SDC_FUNC) SDC_SHIFT=$(R3_SDC_SHIFT) \
+  CONSTRAINTS='$(R3_CONSTRAINTS)' SHIFT_GATE_CASE=0 LIB_FIRST_CORNER=FF \
+  CTS_SCAN_RESTITCH=1 CTS_SHIFT_REPAIR=1 CTS_MACRO_LEVELS=$(R2_MACRO_LEVELS) CTS_MACRO_UNBALANCED=1 CTS_LEAF_SIZES='$(R2_LEAF_SIZES)' \
+  SPARE_PITCH=$(R2_SPARE_PITCH) \
+  CTS_HOLD_MARGIN=$(R2_CTS_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R2_GRT_HOLD_MARGIN) ECO_HOLD_MARGIN=$(R2_ECO_HOLD_MARGIN) \
+  VT_RETIME_SUMMARY=1 \
+  RECORDS_RUN=build/signoff/npd_r3 RECORDS_DATABASE=$(R3)/final.odb RECORDS_REGISTERS=$(R3)/synth/registers.txt \
+  VT_RECORD_CONFIG=signoff/npd_r3.toml VT_RECORD_REPORT=build/signoff/npd_r3/report.json
+
+R3_MAKE = $(MAKE) --no-print-directory $(R3_SETTINGS)
+
+# the patched copy, made from the Release 2.1 copy
+r3_src_inputs := $(R3_PATCH) eco/eco2/relocate.py $(ECO2_SRC)/design.json
+r3_src_settings :=
+r3_synth_inputs = $(sort $(wildcard $(R3_SRC)/rtl/*.sv flow/synth/*))
+r3_synth_settings := LANES R3_PERIOD_PS
+
+$(R3)/stamps/r3_%.sha: FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,r3_$*)
+
+# The copy is made at the top level alone: in a sub-make with BUILD=build/r3
+# the Release 2.1 copy would be looked for under build/r3.
+ifeq ($(BUILD),build)
+$(R3)/stamps/r3_src.sha: $(ECO2_SRC)/design.json
+$(R3_SRC)/design.json: $(R3)/stamps/r3_src.sha
+	rm -rf $(R3_SRC)
+	mkdir -p $(R3_SRC)
+	cp -r $(ECO2_SRC)/. $(R3_SRC)/
+	patch -s -p1 -d $(R3_SRC) < $(R3_PATCH)
+	$(PYTHON) eco/eco2/relocate.py $(ECO2_SRC) $(R3_SRC)
+endif
+
+$(R3_SDC_FUNC) $(R3_SDC_SHIFT): $(R3_SRC)/design.json
+	@test -s $@
+
+$(R3)/stamps/r3_synth.sha: $(R3_SRC)/design.json
+$(R3_NETLIST): $(R3)/stamps/r3_synth.sha
+	SYNTH_ROOT=$(R3)/synth SYNTH_FILES="$(wildcard $(R3_SRC)/rtl/*.sv)" LANES=$(LANES) NUM_THREADS=$(NUM_THREADS) \
+	  SYNTH_PERIOD_PS=$(R3_PERIOD_PS) SYNTH_SDC=$(R3_SDC_FUNC) $(PIN_CPUS) bash flow/synth/run.sh
+	@test -s $@
+
+.PHONY: r3-src r3-synth r3-place r3-final r3-views r3-own-checks r3-planted r3-records r3-function r3-early \
+  r3-floorplan-check r3-signoff-run r3-trial
+r3-src: $(R3_SRC)/design.json
+
+r3-synth: r3-src
+	$(R3_MAKE) $(R3_NETLIST)
+
+r3-place: r3-src
+	$(R3_MAKE) detail_place
+
+r3-final: r3-src
+	$(R3_MAKE) final
+
+r3-views: r3-final
+	$(R3_MAKE) views r2-scan-views
+
+r3-own-checks: r3-final
+	$(R3_MAKE) -k r3-checks
+
+# the planted checks of Release 2.0 on the Release 3.0 build: spare groups
+# with a group removed, an input left open or a flop clock cut
+r3-planted: r3-final
+	$(R3_MAKE) r2-planted-checks
+
+r3-records: r3-final
+	$(R3_MAKE) vt-record records r2-scan-en-tree
+
+r3-function: r3-src
+	signoff run signoff/npd_r3.toml --only lock,design,bench -j 3 --out build/signoff/r3_function
+
+r3-early: r3-place
+	signoff run signoff/npd_r3.toml --early $(R3)/detail_place.odb --out build/signoff/r3_early
+
+r3-floorplan-check: r3-place
+	$(R3_MAKE) check-floorplan
+
+r3-signoff-run: r3-views
+	@mkdir -p build/signoff
+	$(if $(RECORD),$(PIN_CPUS) flock build/signoff/record.lock signoff run signoff/npd_r3.toml --record --out build/signoff/r3_record -j $(SIGNOFF_JOBS))
+	$(PIN_CPUS) signoff run signoff/npd_r3.toml --release --out build/signoff/npd_r3 -j $(SIGNOFF_JOBS)
+
+# one stage of the flow and those before it, while working
+r3-stage-%: r3-src
+	$(R3_MAKE) $*
+
+# Below, BUILD is build/r3.
+R3_CHECKS := r3-reset-x-sim r2-scan-flush r2-scan-capture clock-tree vt-share r2-hold-cells r2-spare-cells
+.PHONY: r3-checks r3-reset-x-sim
+r3-checks: $(R3_CHECKS)
+
+r3-reset-x-sim:
+	$(PYTHON) checks/reset_x_sim.py --work $(BUILD)/checks/reset_x_r3 $(foreach file,$(wildcard rtl/*.sv),--replace $(file) $(R3_SRC)/$(file))
+
+# Trial placements: the routed slack and the RVT share projected from the
+# placed timing, with the growth that Release 2.0 showed from its detailed
+# placement to its LVT closure point.
+R3_TRIAL := $(R3)/trial
+R2_TRIAL := $(R2)/trial
+trial_env = mkdir -p $(3); LIB_CORNER=SS BUILD=$(1) STAGE=$(2) TRIAL_OUT=$(3) SDC_FUNC=$(4)/func.sdc SDC_SHIFT=$(4)/shift.sdc TRIAL_SPEF=$(5)
+
+$(R2_TRIAL)/placed/endpoints.txt: $(R2)/detail_place.odb r3/trial_report.tcl
+	$(call trial_env,$(R2),detail_place,$(@D),$(R2_SRC)/constraints,) $(OPENROAD) r3/trial_report.tcl > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+
+$(R2_TRIAL)/routed/endpoints.txt: $(R2)/route_repair.odb $(R2)/route_repair_after.spef r3/trial_report.tcl
+	$(call trial_env,$(R2),route_repair,$(@D),$(R2_SRC)/constraints,$(R2)/route_repair_after.spef) $(OPENROAD) r3/trial_report.tcl > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+
+$(R3_TRIAL)/placed/endpoints.txt: $(R3)/detail_place.odb r3/trial_report.tcl
+	$(call trial_env,$(R3),detail_place,$(@D),$(R3_SRC)/constraints,) $(OPENROAD) r3/trial_report.tcl > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+
+# Release 2.0 is read, never made, here: make r2-final first.
+r3-trial: r3-place
+	$(R3_MAKE) r3-trial-report
+
+.PHONY: r3-trial-report
+r3-trial-report: $(R3_TRIAL)/placed/endpoints.txt $(R2_TRIAL)/placed/endpoints.txt $(R2_TRIAL)/routed/endpoints.txt r3/trial_projection.py
+	$(PYTHON) r3/trial_projection.py $(R3_TRIAL)/placed $(R2_TRIAL)/placed $(R2_TRIAL)/routed | tee $(R3)/reports/trial_projection.txt
+
+# Finding H1: the growth from a stage's logic to its routed delay by unit,
+# and the offset between gated and free-running clock branches, measured on
+# the Release 2.0 database (make r2-final first).
+R3_GROWTH := $(R3)/growth
+growth_session = LIB_CORNER=SS GROWTH_SDC=$(R2_SRC)/constraints/func.sdc $(1) $(OPENROAD) r3/growth.tcl > $(R3_GROWTH)/$(2).log 2>&1 \
+  || { tail -n 5 $(R3_GROWTH)/$(2).log; exit 1; }
+
+.PHONY: r3-growth
+r3-growth: r3-src
+	@mkdir -p $(R3_GROWTH) $(R3)/reports
+	$(call growth_session,GROWTH_NETLIST=$(R2)/synth/npd.v GROWTH_OUT=$(R3_GROWTH)/netlist.tsv,netlist)
+	$(call growth_session,GROWTH_DATABASE=$(R2)/route_repair.odb GROWTH_SPEF=$(R2)/route_repair_after.spef GROWTH_OUT=$(R3_GROWTH)/routed.tsv,routed)
+	$(call growth_session,GROWTH_DATABASE=$(R2)/final.odb GROWTH_SPEF=$(R2)/final.spef GROWTH_OUT=$(R3_GROWTH)/final.tsv,final)
+	$(PYTHON) r3/growth.py $(R3_GROWTH)/netlist.tsv $(R3_GROWTH)/routed.tsv $(R3_GROWTH)/final.tsv > $(R3)/reports/growth.txt
+	LIB_CORNER=SS OFFSET_DATABASE=$(R2)/route_repair.odb OFFSET_SPEF=$(R2)/route_repair_after.spef \
+	  OFFSET_SDC=$(R2_SRC)/constraints/func.sdc OFFSET_OUT=$(R3_GROWTH)/offset $(OPENROAD) r3/clock_offset.tcl \
+	  > $(R3_GROWTH)/offset.log 2>&1 || { tail -n 5 $(R3_GROWTH)/offset.log; exit 1; }
+	@head -n 12 $(R3)/reports/growth.txt

@@ -1,0 +1,64 @@
+include = "signoff/npd_r3.limits.toml"
+name = "npd_r3"
+design = "build/r3/src/design.json"
+patience = 4
+
+# Release 3.0: the Release 2.1 function at 1.2 GHz on the Release 2.1
+# footprint. make r3-src writes the patched copy that the design names, and
+# make r3-final synthesizes it and lays it out in build/r3.
+[vars]
+odb = "build/r3/final.odb"
+
+[files]
+synth = "build/r3/synth/npd.v"
+odb = "$odb"
+gds = "build/r3/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/r3/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/r3/src/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement and again after the clock tree"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]", "res_data[47]"]
+reason = "bits 47:41 of both residual beats are specified as 0 (Sphalerite-NPD interface, Output records)"
+
+# a drop-in for Release 2.1: the outline, the pins and their order
+[frozen]
+start = "build/r2/final.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "Release 3.0 replaces Release 2.1 in the chip floorplan, which the Release 2.1 ECO left with the outline and pins of Release 2.0"
+
+# Release 2.1 with about 1,500 added registers and 5% of the logic for
+# sizing, and its power scaled to 1.2 GHz with those registers, their clock
+# and lower Vt
+[[goal]]
+figure = "cell_area_um2"
+max = 9000
+
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
+[[fault]]
+name = "func_period_of_release_2_1"
+build = "sed -i -e 's/-period 833/-period 1000/' build/r3/src/constraints/func/clk_core.sdc"
+fails = "sdc"
