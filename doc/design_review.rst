@@ -340,3 +340,58 @@ cells.
        which agree with sign-off, before the edit.
      - the run record, which lists that cone's slack before and after the
        ECO
+
+Release 3.0
+-----------
+
+Release 3.0 closes the Release 2.1 function at 833 ps at SS on the Release 2.1
+footprint, with RTL timing changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A stage cut to 470 ps of LVT logic arrives routed at 550 to 570 ps,
+       which leaves 0 to 25 ps in LVT at 833 ps and pays for RVT on about
+       100 ps of the stage, so the array would close only with SLVT repair
+       and the RVT floor would bind.
+     - high
+     - The growth from logic to routed delay is measured by unit on the
+       Release 2.0 database, and each trial placement is projected with the
+       loss that each endpoint showed there, together with its RVT share.
+       The measured growth is 100 ps on the array's multiply stages and 180
+       to 270 ps on broadcast and control stages, and the array projected
+       above +46 ps routed with about 70% RVT, so the cuts went to the
+       parser, the decision compare and the output registers instead.
+     - the trial record (growth by unit, projected slack and RVT share of
+       each trial), the Vt record at both points and the goals on cell area
+       and power at npd_r3
+   * - H2
+     - Claimed: one added stage before the decisions fails the locked 2.1
+       bench. Rejected, since the bench compares a later segment of a run
+       with an earlier one. Accepted: with the bench locked, a surviving
+       mutant of a new line can get no better test.
+     - low
+     - The 3.0 copy may add case sets and assertion files, and every bench
+       and case file of 2.1 stays unchanged in it.
+     - make r3-bench-equal, which compares the 3.0 copy's bench and cases
+       with 2.1's, and the mutants of the new lines (make r3-mutants)
+   * - H3
+     - A register added on the issue path keeps a step in flight after a
+       reset of minimum length ends, which fails the locked reset tests or
+       lengthens the minimum reset.
+     - medium
+     - The minimum reset length of 2.1 stays. Release 3.0 adds no stage on
+       the path from the reset pin to the weight read register, and its
+       only new control registers, the two copies of the parser's read
+       pointer, are reset by the ingress copy of the reset in the same
+       window as the pointer.
+     - the locked reset tests at the minimum length, alone and together
+       (bench runs reset_packet, reset_record and reset_random with the 2.1
+       enable reset), on the 3.0 RTL and netlists at npd_r3

@@ -295,3 +295,38 @@ A beat that transfers at edge ``a + 1`` or earlier without completing its packet
 or record is discarded. The neighbors at all three stream ends (the readout
 aggregator, the matching decoder and the Pauli frame unit) must take the same
 reset, discard their partial packets and records, and start again at a header.
+
+Release 3.0
+-----------
+
+Release 3.0 is a 1.2 GHz grade of Release 2.1 that runs ``clk_core`` at
+833 ps. The ports, their edges and order, the packet and record formats, the
+register map, the decision enable and the stream rules are those of Release
+2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - ``clk_core`` period
+     - 1,000 ps
+     - 833 ps
+   * - cycles of a pass, from the acceptance of round ``c + 2`` to the
+       records of center ``c``
+     - as in Release 2.0
+     - the same cycles as Release 2.1
+   * - round time under the sustained workload
+     - 751 cycles (751 ns)
+     - 751 cycles (625.6 ns)
+   * - input delay, output delay of ``cor_*`` and ``res_*``
+     - 400 ps, 450 ps, 550 ps
+     - the same times, in a shorter cycle
+
+Every reset rule of Release 2.1 holds, including the minimum reset length of
+4 cycles and the edges of the table under Reset. No register that Release 3.0
+adds is on the path from the reset pin to the weight read register. The two
+copies of the parser's read pointer are reset with it by the ingress copy of
+the reset, in the same window.

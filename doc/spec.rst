@@ -689,6 +689,118 @@ at 1.0% SLVT, the clock tree alone, and recovery left the setup WNS at SS
 Hold is the same in both modes. Recovery moved 53,217 cells in its steps, of
 which 284 went back to LVT for paths under the margin and 4 for slew.
 
+Release 3.0 at 833 ps
+---------------------
+
+Release 3.0 runs the Release 2.1 function at 1.2 GHz (833 ps at SS) and
+replaces Release 2.1 on the same outline, pins and macro places. The function,
+the register map and every cycle-independent rule of the interface are those
+of Release 2.1.
+
+Stage budget
+~~~~~~~~~~~~
+
+The budget of a register-to-register stage is derived as at 1,000 ps, with the
+offset between branches measured on the Release 2.0 tree.
+
+===================================================  ==========
+Item                                                 ps
+===================================================  ==========
+clock period                                         833
+setup uncertainty                                    30
+clock-to-Q of an SDFH flop                           about 90
+setup time                                           15
+offset between gated and free-running branches       up to 45
+5% derate on the data path and uncommon clock path   about 40
+left for logic and wire                              about 610
+===================================================  ==========
+
+The 80 ps allowed for the branch offset at 1,000 ps is the skew limit. The
+Release 2.0 tree gives at most 45 ps on real paths between branches, and the
+Release 3.0 tree is built the same way. A clock-gate enable is checked at its
+gate's clock pin, which the tree reaches 90 to 215 ps before the registers, so
+an enable stage has about 145 to 190 ps less than a register stage.
+
+Placement, wires and loads add to a stage's logic delay by unit rather than by
+a fixed amount. On Release 2.0 the array's multiply stages grew by about
+100 ps from the synthesized netlist to the routed one, and the broadcast,
+window and control stages by 180 to 270 ps. The stages are therefore judged
+at placement with the loss that each endpoint showed in Release 2.0 from
+placement to its routed closure, and a logic cell is expected to reach RVT
+when its projected slack is at least a quarter of the rest of its path
+(157.6 ps at 833 ps).
+
+Stages
+~~~~~~
+
+The Release 2.1 RTL placed at 833 ps with every array and requantizer stage
+projected above +46 ps routed, and about 70% of the logic projected to RVT.
+Release 3.0 therefore keeps the array pipeline and the sequencer schedule of
+Release 2.1 and changes the stages below, none of which adds a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 10
+
+   * - Stage
+     - Release 3.0
+     - Cycles added
+   * - weight address, macro access, weight read register
+     - unchanged
+     - 0
+   * - lane select and broadcast registers
+     - unchanged
+     - 0
+   * - multiply and first adder level, second and third levels, fourth and
+       fifth levels, accumulate
+     - unchanged
+     - 0
+   * - bias, shift and saturation, layer-3 logits
+     - unchanged
+     - 0
+   * - threshold compare into the decision stage registers
+     - each grid's thresholds compared side by side and the mask of each
+       grid looked up, ``logit_grid`` selecting the results last; the
+       decisions registered as two bits with the neighbor mask
+     - 0
+   * - residual update (one-cycle loop)
+     - forms the toggle from the registered decisions, site and neighbor
+       masks, then the XOR
+     - 0
+   * - parser: head decode, pop, framing and beat counters
+     - each skid slot decoded in place and the decoded result picked by the
+       read pointer, two registered copies of the read pointer for the type
+       and length and for the address field
+     - 0
+   * - clock-gate enables of the round and weight staging registers
+     - a payload pop is the head valid and the parser state alone, without
+       the header decode
+     - 0
+   * - output registers loaded by ``res_ready`` and ``cor_ready``
+     - both next values formed ahead of the ready, which selects last
+     - 0
+
+Layer-3 lag
+~~~~~~~~~~~
+
+A site's requantized layer-2 channels are in the return register from cycle
+``x + 8`` of its last layer-2 step ``x``, and a layer-3 step reads them two
+cycles after its issue, so it may be issued at ``x + 7`` at the earliest. In
+a slot of ``S + 1`` steps the layer-3 step of site ``s - 1`` is the last step
+of the slot of site ``s``, ``S + 2`` cycles after the last layer-2 step of
+``s - 1``, which is 9 cycles at 31 lanes and leaves 2 cycles to spare. The
+drain step of the last site is issued at ``x + 7`` exactly. No Release 3.0
+change adds a stage between issue and return, so the layer-3 step stays one
+site late.
+
+Cycle budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The overhead items of the cycle budget keep their counts, so a round takes the
+cycles of Release 2.1: 720 cycles of steps and 31 of overhead, 751 cycles
+under the sustained workload, which is 625.6 ns at 833 ps against the limit of
+780 cycles (650 ns).
+
 Floorplan
 ---------
 
