@@ -107,8 +107,11 @@ timing-report:
 corner-report:
 	@rm -f $(BUILD)/reports/$(STAGE)_timing.txt
 	@for mode in func shift; do \
-	  STAGE=$(STAGE) MODE=$$mode $(OPENROAD) flow/corner_report.tcl > $(BUILD)/logs/$(STAGE)_timing_$$mode.log 2>&1 \
-	    || { tail -n 30 $(BUILD)/logs/$(STAGE)_timing_$$mode.log; exit 1; }; \
+	  for corners in $(if $(filter 1,$(REPORT_CORNER_SESSIONS)),$(TIMING_CORNERS),'$(TIMING_CORNERS)'); do \
+	    log=$(BUILD)/logs/$(STAGE)_timing_$${mode}$(if $(filter 1,$(REPORT_CORNER_SESSIONS)),_$$corners).log; \
+	    STAGE=$(STAGE) MODE=$$mode TIMING_CORNERS="$$corners" $(OPENROAD) flow/corner_report.tcl > $$log 2>&1 \
+	      || { tail -n 30 $$log; exit 1; }; \
+	  done; \
 	done
 	@awk '/^mode/ { mode = $$2 } /^corner/ { print "$(STAGE)", mode, $$0 }' $(BUILD)/reports/$(STAGE)_timing.txt
 
@@ -147,8 +150,9 @@ OWN_CHECKS := reset-x-sim scan-flush clock-tree vt-share
 # sign-off run needs the default build folder.
 signoff:
 	$(if $(filter build,$(BUILD)),,$(error signoff/npd.toml reads build/, run make signoff with BUILD=build))
+	@rm -f $(R2_FINAL_DONE)
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-releases-1 signoff-releases-2 || status=1; \
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-releases-1 signoff-releases-2 signoff-release-3.0 || status=1; \
 	exit $$status
 
 # Release 2.0 is laid out once, then signed off beside the ECO of Release
@@ -157,6 +161,7 @@ signoff:
 .PHONY: signoff-releases-2
 signoff-releases-2:
 	$(MAKE) --no-print-directory r2-final CPUS=$(R2_CPUS)
+	@mkdir -p build/signoff && touch $(R2_FINAL_DONE)
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-release-2.0 signoff-release-2.1 || status=1; \
 	$(MAKE) --no-print-directory eco2-timing-agreement CPUS=$(R2_CPUS) || status=1; \

@@ -5,25 +5,41 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 read_db [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$build/$stage.odb"}]
 read_corner_libraries
-set ::clock_tree_built 1
-read_mode_constraints $mode
-set_clocked_parasitics
 
 # Routed stages bring their own parasitics, one file or one for each
 # corner. The tree stage is estimated from placement.
-set parasitics "parasitics estimated from placement"
-foreach corner [split $::env(TIMING_CORNERS)] {
-  foreach spef [list $build/${stage}_$corner.spef $build/$stage.spef] {
-    if {[file exists $spef]} {
-      read_spef -corner $corner $spef
-      set parasitics "parasitics from [file tail $spef]"
-      break
+proc read_stage_parasitics {} {
+  global build stage
+  set parasitics "parasitics estimated from placement"
+  foreach corner [split $::env(TIMING_CORNERS)] {
+    foreach spef [list $build/${stage}_$corner.spef $build/$stage.spef] {
+      if {[file exists $spef]} {
+        read_spef -corner $corner $spef
+        set parasitics "parasitics from [file tail $spef]"
+        break
+      }
     }
   }
+  if {[string match "*placement" $parasitics]} {
+    estimate_parasitics -placement
+  }
+  return $parasitics
 }
-if {[string match "*placement" $parasitics]} {
-  estimate_parasitics -placement
+
+# The port delays count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read. With REPORT_CORNER_SESSIONS set the
+# wires are read first and again after the SDC, whose loads reach the
+# timing only then, and the Makefile runs one corner a session, as sign-off
+# does. Releases 1.0 and 2.0 keep the order that their records were made
+# with.
+set corner_sessions [expr {[info exists ::env(REPORT_CORNER_SESSIONS)] && $::env(REPORT_CORNER_SESSIONS)}]
+if {$corner_sessions} {
+  read_stage_parasitics
 }
+set ::clock_tree_built 1
+read_mode_constraints $mode
+set_clocked_parasitics
+set parasitics [read_stage_parasitics]
 
 set report [open $build/reports/${stage}_timing.txt a]
 puts $report "mode $mode"

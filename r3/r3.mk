@@ -22,7 +22,7 @@ R3_SETTINGS = BUILD=$(R3) NETLIST=$(R3_NETLIST) \
   CTS_SCAN_RESTITCH=1 CTS_SHIFT_REPAIR=1 CTS_MACRO_LEVELS=$(R2_MACRO_LEVELS) CTS_MACRO_UNBALANCED=1 CTS_LEAF_SIZES='$(R2_LEAF_SIZES)' \
   SPARE_PITCH=$(R2_SPARE_PITCH) \
   CTS_HOLD_MARGIN=$(R2_CTS_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R2_GRT_HOLD_MARGIN) ECO_HOLD_MARGIN=$(R2_ECO_HOLD_MARGIN) \
-  VT_RETIME_SUMMARY=1 \
+  VT_RETIME_SUMMARY=1 REPORT_CORNER_SESSIONS=1 \
   RECORDS_RUN=build/signoff/npd_r3 RECORDS_DATABASE=$(R3)/final.odb RECORDS_REGISTERS=$(R3)/synth/registers.txt \
   VT_RECORD_CONFIG=signoff/npd_r3.toml VT_RECORD_REPORT=build/signoff/npd_r3/report.json
 
@@ -154,3 +154,29 @@ r3-growth: r3-src
 	  OFFSET_SDC=$(R2_SRC)/constraints/func.sdc OFFSET_OUT=$(R3_GROWTH)/offset $(OPENROAD) r3/clock_offset.tcl \
 	  > $(R3_GROWTH)/offset.log 2>&1 || { tail -n 5 $(R3_GROWTH)/offset.log; exit 1; }
 	@head -n 12 $(R3)/reports/growth.txt
+
+# Sign-off of Release 3.0 in make signoff, on CPUs of its own (R3_CPUS),
+# beside the chains of Releases 1.0 and 2.0. Its frozen check reads the
+# Release 2.0 database, which signoff-releases-2 marks as done.
+R3_CPUS ?= $(CPUS)
+R2_FINAL_DONE := build/signoff/r2_final.done
+R2_FINAL_WAIT = 7200
+
+.PHONY: signoff-release-3.0 r3-wait-for-r2
+signoff-release-3.0:
+	@status=0; \
+	$(MAKE) --no-print-directory r3-final CPUS=$(R3_CPUS) || exit 1; \
+	$(MAKE) --no-print-directory r3-views CPUS=$(R3_CPUS) || status=1; \
+	$(MAKE) --no-print-directory r3-wait-for-r2 || exit 1; \
+	$(MAKE) --no-print-directory r3-signoff-run CPUS=$(R3_CPUS) || status=1; \
+	$(MAKE) --no-print-directory r3-own-checks CPUS=$(R3_CPUS) || status=1; \
+	$(MAKE) --no-print-directory r3-planted CPUS=$(R3_CPUS) || status=1; \
+	$(MAKE) --no-print-directory r3-records CPUS=$(R3_CPUS) || status=1; \
+	exit $$status
+
+r3-wait-for-r2:
+	@waited=0; \
+	until test -f $(R2_FINAL_DONE); do \
+	  test $$waited -lt $(R2_FINAL_WAIT) || { echo "r3: no Release 2.0 database after $$waited s"; exit 1; }; \
+	  sleep 30; waited=$$((waited + 30)); \
+	done

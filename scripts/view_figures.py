@@ -399,12 +399,16 @@ def read_timing(path):
     lines = path.read_text().splitlines()
     modes = {}
     mode = None
+    corner = None
     index = 0
     while index < len(lines):
         text = lines[index]
         if text.startswith("mode "):
             mode = text.split()[1]
-            modes[mode] = {"latency": {}, "paths": []}
+            modes.setdefault(mode, {"latency": {}, "paths": []})
+            corner = None
+        elif re.match(r"corner \S+ setup wns", text):
+            corner = text.split()[1]
         elif text.startswith("clock tree at "):
             if mode is None:
                 fail(path, index + 1, "clock tree before any mode line")
@@ -428,16 +432,20 @@ def read_timing(path):
             if index == len(lines):
                 fail(path, len(lines), "path without slack")
             block.append(lines[index])
-            modes[mode]["paths"].append(read_path(path, index + 1, block))
+            modes[mode]["paths"].append(read_path(path, index + 1, block, corner))
         index += 1
     if set(modes) != set(MODES):
         fail(path, 1, f"modes {sorted(modes)} in the report, expected {list(MODES)}")
     return modes
 
 
-def read_path(path, line, block):
+# A session of one corner prints no Corner line, so the report's own corner
+# line stands in for it.
+def read_path(path, line, block, corner=None):
     text = "\n".join(block)
     fields = dict(re.findall(r"^(Startpoint|Endpoint|Path Type|Corner): (\S+)", text, re.M))
+    if corner and "Corner" not in fields:
+        fields["Corner"] = corner
     if len(fields) != 4:
         fail(path, line, "path header not understood")
     labels = ("clock clk_core", "clock network delay", "input external delay", "library setup time",

@@ -62,3 +62,11 @@ max = 84.0
 name = "func_period_of_release_2_1"
 build = "sed -i -e 's/-period 833/-period 1000/' build/r3/src/constraints/func/clk_core.sdc"
 fails = "sdc"
+
+# The drain step of the last site is issued exactly 7 cycles after its last
+# layer-2 step. One cycle sooner, its layer-3 step reads the channels of the
+# site before it.
+[[fault]]
+name = "layer3_step_before_its_channels_return"
+build = "sed -i -e 's/localparam int DRAIN_CYCLES = 5;/localparam int DRAIN_CYCLES = 4;/' build/r3/src/rtl/npd_sequencer.sv"
+fails = "bench"
