@@ -262,7 +262,7 @@ clean-place:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix .odb,$(STAGES)) $(addsuffix .sdc,$(STAGES)) stamps logs reports scan_chains.txt)
 
 # verification
-.PHONY: test model-test cases-check flush-sweep formal bench function-signoff early ci ci-function ci-flow ci-r2 ci-eco2
+.PHONY: test model-test cases-check flush-sweep formal bench function-signoff early ci ci-function ci-flow ci-r2 ci-eco2 ci-r3
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -314,7 +314,7 @@ ci-r2: r2-function r2-early r2-placed-spares r2-planted-spares
 ci-eco2: eco2-function eco2-model-test eco2-mutants
 
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-flow ci-r2 ci-eco2
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-function ci-flow ci-r2 ci-eco2 ci-r3
 
 include flow/records.mk
 include eco/eco1/eco1.mk
@@ -322,3 +322,4 @@ include flow/r2.mk
 include eco/eco2/eco2.mk
 include tests/eco2.mk
 include r3/r3.mk
+include tests/r3.mk

@@ -100,6 +100,13 @@ r3-signoff-run: r3-views
 	$(if $(RECORD),$(PIN_CPUS) flock build/signoff/record.lock signoff run signoff/npd_r3.toml --record --out build/signoff/r3_record -j $(SIGNOFF_JOBS))
 	$(PIN_CPUS) signoff run signoff/npd_r3.toml --release --out build/signoff/npd_r3 -j $(SIGNOFF_JOBS)
 
+# the flow's final corner report against the sign-off figures
+.PHONY: r3-timing-agreement
+r3-timing-agreement:
+	@mkdir -p $(R3)/reports
+	$(PYTHON) r3/timing_agreement.py build/signoff/npd_r3/report.json $(R3)/reports/final_timing.txt \
+	  | tee $(R3)/reports/timing_agreement.md
+
 # one stage of the flow and those before it, while working
 r3-stage-%: r3-src
 	$(R3_MAKE) $*
@@ -169,6 +176,7 @@ signoff-release-3.0:
 	$(MAKE) --no-print-directory r3-views CPUS=$(R3_CPUS) || status=1; \
 	$(MAKE) --no-print-directory r3-wait-for-r2 || exit 1; \
 	$(MAKE) --no-print-directory r3-signoff-run CPUS=$(R3_CPUS) || status=1; \
+	$(MAKE) --no-print-directory r3-timing-agreement || status=1; \
 	$(MAKE) --no-print-directory r3-own-checks CPUS=$(R3_CPUS) || status=1; \
 	$(MAKE) --no-print-directory r3-planted CPUS=$(R3_CPUS) || status=1; \
 	$(MAKE) --no-print-directory r3-records CPUS=$(R3_CPUS) || status=1; \
@@ -180,3 +188,9 @@ r3-wait-for-r2:
 	  test $$waited -lt $(R2_FINAL_WAIT) || { echo "r3: no Release 2.0 database after $$waited s"; exit 1; }; \
 	  sleep 30; waited=$$((waited + 30)); \
 	done
+
+# CI: the 3.0 bench, the flow through detailed placement with the early
+# sign-off and the floorplan and scan check, the bench equality and the
+# mutants of the new lines
+.PHONY: ci-r3
+ci-r3: r3-function r3-early r3-floorplan-check r3-bench-equal r3-mutants
