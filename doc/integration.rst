@@ -842,6 +842,55 @@ and the nearest AOI22x1 or BUFx2 25.8 um, against at most 22.4 um for the
 kinds that each group holds twice. The spare check of the project lists the
 used cells and prints these distances for every kind.
 
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk_core`` at 833 ps (1.2 GHz) in mode func and keeps the
+ports, pin order, outline, macros, power grid layers, scan ports, register
+map and reset rules of Release 2.1, so it drops into the Release 2.1 place in
+the chip floorplan. The figures below come from its development build
+(runs/r3_run.rst) and are not yet those of a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - ``clk_core`` in mode func
+     - 1,000 ps
+     - 833 ps
+   * - cycles from the acceptance of round ``c + 2`` to the records of
+       center ``c``
+     - as in Release 2.0
+     - the same cycles
+   * - round under the sustained workload
+     - 751 cycles, 751 ns
+     - 751 cycles, 625.6 ns
+   * - power at TT, sustained workload
+     - 65.90 mW
+     - 79.73 mW (estimate, typical-only memory views)
+   * - Vt mix
+     - SLVT 1.2%, LVT 14.8%, RVT 84.1%
+     - SLVT 1.0%, LVT 23.1%, RVT 75.9%
+   * - clock insertion and skew at SS
+     - 295.0 and 39.3 ps
+     - 306.8 and 45.0 ps
+
+The SDC of Release 3.0 differs from that of Release 2.1 in the period of
+``clk_core`` alone. The port delays keep their absolute values (400 ps in,
+450 ps out for ``cor_*`` and 550 ps out for ``res_*``), so the block keeps
+433, 383 and 283 ps of the shorter cycle for its side of these paths, and the
+neighbours' budgets are unchanged in time. The round period of the readout
+aggregator may shrink to 650 ns, the time of 780 cycles at 833 ps.
+
+The hand-off views are built as for Release 2.0 (``make r3-views``), from the
+Release 3.0 database. ``res_ready`` and ``cor_ready`` still load the output
+registers in the cycle in which they arrive, now as the last select of the
+registers' next value. The scan chains hold 925 or 926 flops, so a full load
+takes 926 shift cycles.
+
 Open weaknesses
 ---------------
 

@@ -208,3 +208,43 @@ reached (taps included after the floorplan).
      - 0
      - 7,974.7
      - eco2_release_run
+   * - Release 3.0 trial 1, Release 2.1 RTL at 833 ps
+     - before ``bf9082a``
+     - detailed placement, projected to routing
+     - +42.3 ps placed, -52.2 ps projected
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 7,669.7
+     - r3_trials
+   * - Release 3.0 trial 2
+     - before ``bf9082a``
+     - detailed placement, projected to routing
+     - +41.3 ps placed, -80.0 ps projected
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 7,745.3
+     - r3_trials
+   * - Release 3.0 trial 3
+     - before ``bf9082a``
+     - detailed placement, projected to routing
+     - +55.9 ps placed, -36.6 ps projected
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 7,727.0
+     - r3_trials
+   * - Release 3.0 development build
+     - ``9f2a05c``
+     - route and finish, sign-off without the release bars (FAIL: clock-pin slew of six spare flops at TT)
+     - +30.2 ps (shift +332.0 ps)
+     - 0
+     - +11.1 ps (FF)
+     - not kept
+     - 0
+     - 8,069.1
+     - r3_run

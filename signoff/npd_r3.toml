@@ -36,10 +36,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement and again after the clock tree"
 
-[[allow]]
-what = "constant_output"
-names = ["res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]", "res_data[47]"]
-reason = "bits 47:41 of both residual beats are specified as 0 (Sphalerite-NPD interface, Output records)"
+# Bits 47:41 of both residual beats are 0 (Sphalerite-NPD interface, Output
+# records), but the output register now holds its value through a feedback
+# that synthesis keeps, so they are no constant outputs of the netlist.
 
 # a drop-in for Release 2.1: the outline, the pins and their order
 [frozen]

@@ -6,125 +6,87 @@ outcomes on a 64-bit input stream, runs a three-layer convolutional network
 centered two rounds back on an 8 x 31 multiply-accumulate array fed by four
 64x256 weight SRAMs and a ring of four 256x32 activation SRAMs, and returns the
 residual syndromes (64-bit stream) and the corrections (32-bit stream). It is
-implemented flat on ASAP7 at 1.0 GHz in the slow corner.
+implemented flat on ASAP7 in the slow corner, at 1.0 GHz (Releases 1.0 to 2.1)
+and at 1.2 GHz (Release 3.0).
 
-<img src="runs/eco2_windows.png" width="520" alt="Release 2.1 ECO windows">
+<img src="runs/r3_placement.png" width="520" alt="Release 3.0 placement by unit">
 
-The Release 2.1 ECO on the Release 2.0 layout: the six spare cells that it
-connects in groups 9, 20 and 27, the wires of its new nets (orange) and of
-the existing nets that it changes (black), drawn by eco/eco2/window_image.py
-from the Release 2.1 release run. The placement of Release 2.0 is in
-runs/placement_r2_release_run.png and its routed layout in
-runs/r2_release_run.rst.
+The Release 3.0 development build by unit, with the 30 spare groups (red), the
+hold buffers and the clock tree, drawn by flow/placement_image.py from its
+final database. Its routed layout is runs/routed_r3_run.png.
 
-**Release 2.1** holds the decisions off after reset until the configuration
-has been written. A decision enable, cleared by reset and set by the
-REGISTER write of THRESH1 of grid Z (address 0x33), gates the decide term of
-every site, so a block that receives rounds before it is configured passes
-each round's syndrome through as its residual with no correction (interface
-document, Registers). It is a change in metal alone on the Release 2.0
-database, built from the spare cells that Release 2.0 designed in: an
-inverter, a NAND2, an AOI22 and a flop beside the configuration unit, an
-AO22 beside the decision unit and a BUFx2 for hold. The flop joins scan chain
-4. The RTL, bench and cases of 2.1 are a patch (eco/eco2/eco2.patch) on a
-copy of the Release 1.1 sources, and the ECO scripts are in eco/eco2.
+**Release 3.0** is a 1.2 GHz grade of Release 2.1 (``clk_core`` at 833 ps at
+SS), a drop-in on the same outline, pins and pin order. Its sources are the
+Release 2.1 copy with one more patch of RTL and constraints (r3/r3.patch),
+which make applies to a copy in build/r3/src. Trial placements at 833 ps,
+projected to routing with the growth that Release 2.0 showed, put the misses
+in the parser, the threshold compare and the ready-loaded output registers,
+not in the array (runs/r3_trials.rst). The patch cuts those stages without
+adding a cycle: the skid slots are decoded in place with registered copies of
+the read pointer, a payload pop no longer waits for the header decode, both
+grids' thresholds are compared side by side with the grid selecting last, and
+the output registers take the ready as their last select. A round still takes
+751 cycles, now 625.6 ns.
 
-**Release 2.0** is a second implementation of the Release 1.1 function on
-the same outline, without the hold buffers of Release 1.1 and with 30 spare
-groups (runs/release_2.0.md). **Releases 1.0 and 1.1** are the first
-implementation and its scan-shift ECO (runs/releases_1.0_1.1.md). All four
-stay buildable and `make signoff` signs them off together.
+**Release 2.1** adds a decision enable as a metal-only ECO on Release 2.0
+(runs/release_2.1.md). **Release 2.0** is a second implementation of the
+Release 1.1 function with 30 spare groups (runs/release_2.0.md). **Releases
+1.0 and 1.1** are the first implementation and its scan-shift ECO
+(runs/releases_1.0_1.1.md). All five stay buildable and `make signoff` signs
+them off together.
 
-## Targets and results of Release 2.1
+## Targets and results of Release 3.0
 
-The Release 2.1 figures come from the Release 2.1 release run of commit
-`91b40dd` (runs/eco2_release_run.rst), the sign-off command at level npd_eco2
-and the project's own scripts, and equal those of the development build. The
-Release 2.0 figures are those of its release run (runs/release_2.0.md), which
-the Release 2.1 release run gave again.
+The Release 3.0 figures come from the development build of commit `9f2a05c`
+(runs/r3_run.rst): `make r3-final`, then `signoff run signoff/npd_r3.toml
+--record` and the project's own scripts on its final database. The release
+run of `make signoff` at five levels has not been made, so Release 3.0 is not
+signed off. The Release 2.1 figures are those of its release run
+(runs/release_2.1.md).
 
-| Target | Limit | Release 2.1 | Release 2.0 | Source |
+| Target | Limit of 3.0 | Release 3.0 | Release 2.1 | Source |
 |---|---|---|---|---|
-| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | | `frozen` goals |
-| Nets rerouted | at most 40 | 19 | | goal `nets_rerouted` |
-| Frozen against the Release 2.0 database | base layers, pins, pin order, outline, clock tree; M1, M8, M9, V7, V8 | unchanged, but 15 nets gain or lose V1 via pads on M1 (excepted, with reason) | | `frozen`, eco/eco2/masks.py |
-| Masks changed | each listed | M1 (via pads only), V1, M2 to M5, V2 to V5, M6 (one net) | | eco/eco2/masks.py |
-| New nets, SS | slew and capacitance within limits, no x1 spare over about 90 um | worst slew 222.2 ps of 320, longest x1-driven net 57.7 um | | eco/eco2/new_nets.tcl |
-| Setup at SS, TT and FF, both modes | met | +30.5 ps worst (func, SS) | +30.5 ps | `slack` |
-| Hold at SS, TT and FF, both modes | met | +11.6 ps worst (FF) | +11.7 ps | `slack` |
-| Slack of the new paths, func | met | setup +298.8 ps at SS, hold +51.9 ps at FF | | eco/eco2/report.tcl |
-| Decision stage registers, setup at SS | met | +31.2 ps (from `logit_grid`) | +31.2 ps | eco/eco2/report.tcl |
-| Scan | 8 chains of 924 or 925 flops, memories idle in shift | 5 of 924 and 3 of 925, flush and capture pass, enable loaded with 0 and 1 | 6 of 924, 2 of 925 | checks/scan_flush.py, checks/scan_capture.py |
-| Standard-cell area | at most 8,120 um2 | 7,974.7 um2 | 7,974.7 um2 | goal `cell_area_um2` |
-| Power at TT, sustained workload | at most 66.0 mW | 65.90 mW | 65.90 mW | goal `power_mw` |
-| Spare cells | used and remaining listed | 6 used, every row point within 22.3 um of a group | 30 groups, 22.3 um | checks/spare_cells.py |
-| Round time, sustained workload | at most 780 cycles | 751 cycles | 751 cycles | bench run `test=workload` |
-| Clock insertion and skew at SS | at most 350 and 80 ps | 295.0 and 39.3 ps, the enable flop included | 295.0 and 39.2 ps | checks/clock_tree.tcl |
-| Clock-pin slew at TT | at most 60 ps | 55.2 ps | 55.2 ps | `clocks` |
-| Static IR drop | 3% per rail | 1.25% | 1.25% | `ir` |
+| `clk_core`, func, at SS | 833 ps, setup and hold met in func and shift at SS, TT and FF | met: setup +30.2 ps (SS), hold +11.1 ps (FF), shift setup +332.0 ps | 1,000 ps: +30.5, +11.6, +502.7 ps | `slack` |
+| Footprint | outline, pins and pin order of 2.0/2.1 | unchanged | | `frozen` |
+| Round time, sustained workload | at most 780 cycles (650 ns) | 751 cycles (625.6 ns) | 751 cycles | bench run `test=workload` |
+| Vt mix, final | SLVT at most 28%, RVT at least 35% | SLVT 1.0%, LVT 23.1%, RVT 75.9% | SLVT 1.2%, RVT 84.1% | checks/vt_share.py |
+| Vt mix, timing closed | recorded | SLVT 1.0%, LVT 98.3%, RVT 0.7%, setup +41.2 ps in the flow | | flow Vt summary |
+| Clock at SS | insertion 350 ps, skew 80 ps | 306.8 ps and 45.0 ps | 295.0 and 39.3 ps | checks/clock_tree.tcl |
+| Clock-pin slew at TT | at most 60 ps | **68.7 ps on six spare flops, open** | 55.2 ps | `clocks` |
+| Static IR drop, macros at 3.6 and 1.8 mW | 3% per rail | 1.21% | 1.25% | `ir` |
+| Power at TT, workload at 833 ps | at most 84.0 mW | 79.73 mW | 65.90 mW at 1,000 ps | goal `power_mw` |
+| Standard-cell area, spares included | at most 9,000 um2 | 8,069.1 um2 | 7,974.7 um2 | goal `cell_area_um2` |
+| Cells inserted for hold | at most 1,500 | 1,052 | 867 | checks/hold_cells.py |
+| Scan | 8 chains balanced within one flop, memories idle in shift | 8 chains of 925 or 926 flops | 924 or 925 | checks/floorplan_check.py (placed), checks/scan_flush.py |
+| Spares | every row point within 25 um of a group | 22.4 um, 30 groups | 22.3 um | checks/spare_cells.py |
 | DRC, LVS | clean | clean | clean | `drc`, `lvs` |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 1.2%, LVT 14.8%, RVT 84.1% | the same | checks/vt_share.py |
-| Die area | at most 28,905 um2 | 28,904.4 um2, the same outline | the same | goal `die_area_um2` |
+| Flow timing against sign-off | within 2 ps, SS setup and FF hold, both modes | 0.0 ps at every corner | 4.2 ps off at TT and FF | r3/timing_agreement.py |
 | Four-state reset simulation | no control output unknown | passed | passed | checks/reset_x_sim.py |
-
-The ECO's own timing sessions, one corner and one mode a session, agree with
-the Release 2.0 sign-off to 0.001 ps on the Release 2.0 database
-(runs/eco2_timing_agreement.md). On that database the worst path into the
-decision stage registers, from `logit_grid` through the threshold compare,
-has +31.2 ps of setup at SS, and the cone from the center valid register
-+413.4 ps. The enable joins that cone beside the center valid, which leaves
-it at +380.2 ps in Release 2.1, and the path from the enable flop has
-+358.5 ps.
-
-## What is closed
-
-The release run, one `make signoff NUM_THREADS=8 CPUS=0-6 ECO1_CPUS=0-6
-R2_CPUS=7-14 RECORD=1` on a clean checkout of commit `91b40dd` from an empty
-build folder, took 13,330 s (3 h 42 min) and ended with status 0.
-It gave SIGNOFF PASS under the release bars at all four levels: npd (Release
-1.0, 29 passed), npd_eco1 (Release 1.1, 31 passed), npd_r2 (Release 2.0, 29
-passed) and npd_eco2 (Release 2.1, 31 passed, with frozen, goals, both
-faults and record). Release 2.0 was laid out again bit for bit (final
-database SHA-256 beginning `d3e1a03bad6b`), and the ECO made the same edit
-on it. At npd_eco2 every check passes: bench (15 runs, with the seven enable tests), coverage,
-mutants, gatesim, equiv (against the 2.0 synthesized netlist with the same
-edit) and rtl (against the 2.1 RTL), frozen, the goals, slack, electrical,
-DRC, LVS, IR and both faults, the enable set by THRESH1 of grid X (caught by
-the bench) and the flop left out of its chain (caught by the scan flush).
-The project's checks pass in the run: the start database, the masks, the new nets, the
-reset simulation, the scan flush with the new chain record and SCANDEF, the
-capture test with the new ATPG cell constraints, the clock tree, the Vt
-shares, the hold cells and the spare cells, and `make eco2-planted` shows the
-spare check failing with the used cells unlisted and the capture test
-failing on an unchained flop. The 16 mutants of the new RTL lines are all
-killed. The Release 1.0 stage hashes now compare SDC files with their
-library-cell derates sorted, since OpenSTA writes them in the order of the
-cells' addresses, which changed between builds; the pending row is closed.
 
 ## What is open
 
-signoff/pending is empty.
+signoff/pending holds one row:
 
-- The frozen check counts the bottom pad of every new V1 via as an M1
-  change, so M1 cannot stay unchanged when a pin on M1 is connected. The 15
-  nets that gain or lose such pads are excepted in signoff/npd_eco2.toml
-  with the reason, and eco/eco2/masks.py fails if any M1 shape other than a
-  via pad changes.
-- The router moved the wires of two nets that the edit did not touch, a
-  clock leaf net (`clknet_tree_143`) and one signal net, to clear spacing to
-  the new wires. Marking every other wire fixed did not stop it. The clock
-  tree check and sign-off pass with them.
-- One existing net that the ECO re-routes, the inverted center valid
-  (147.6 um, 13 loads), uses M6 as it did in Release 2.0.
-- The Vt recovery session of the flow still prints its stale figure; the
-  fix (timing again before the summary) was not applied, because the flow's
-  scripts are frozen for Releases 1.0 and 2.0.
-- Carried over from Release 2.0 (runs/release_2.0.md): the power goal is met
-  by 0.10 mW on typical-only memory views, HB delay cells barred without a
-  trial route, the 13 ps route margin not re-measured, 130 input-port paths
-  with hold buffers, 596 RTL compare points on random runs, and from
-  Releases 1.0 and 1.1 two mutant survivors, no fences, no antenna rules,
-  no ATPG patterns and `make formal` not rerun.
+- `npd_r3:clocks:slew/*/TT`: six spare-flop clock pins on two leaves reach
+  68.7 ps of slew at TT against 60 ps. The route repair upsizes slow leaves
+  and splits only BUFx24 ones, and these BUFx12f leaves of spare flops spread
+  over about 85 um were left alone. A scripted clock-leaf repair on the routed
+  database is to come.
+
+Also open for Release 3.0:
+
+- The release run of `make signoff` at five levels, with its record and
+  pictures, and the planted checks of Release 3.0 under it.
+- The hand-off SDC views are still written from a session without
+  parasitics, so their port delays count from the register that the bare tree
+  puts nearest the mean (runs/r3_corner_session_trace.md). The effect on the
+  Liberty views was not traced.
+- The array's stages were not cut. They closed with the recovery's 30 ps
+  margin and 75.9% RVT, and the plan's estimate of 1,500 added registers
+  was not needed, so Release 3.0 has 7,403 registers.
+- Carried over from earlier releases: the power figure rests on typical-only
+  memory views, two mutant survivors, no fences, no antenna rules, no ATPG
+  patterns and `make formal` not rerun.
 
 ## Building and testing
 
@@ -148,20 +110,35 @@ with `signoff run --early` on the placed database, and the spare-cell check
 on that database with its planted faults. For Release 2.1 it runs `signoff
 run signoff/npd_eco2.toml --only lock,design,bench`, the model's enable tests
 and the 16 mutants of the new RTL lines with a planted copy that must
-survive.
+survive. For Release 3.0 it runs `signoff run signoff/npd_r3.toml --only
+lock,design,bench`, the flow through detailed placement with `signoff run
+--early` and the floorplan and scan check on that database, the check that the
+3.0 copy holds the 2.1 bench and cases unchanged (with a planted change that
+must fail it), the generated-case check of tests/cases/r3 and the 28 mutants
+of the new RTL lines with a planted copy that must survive.
 
 `make signoff` rebuilds every level from a clean checkout and signs off all
-four: Release 1.0 (`signoff/npd.toml`) and its ECO, Release 1.1
-(`signoff/npd_eco1.toml`, on `ECO1_CPUS`), and beside them Release 2.0
+five: Release 1.0 (`signoff/npd.toml`) and its ECO, Release 1.1
+(`signoff/npd_eco1.toml`, on `ECO1_CPUS`), beside them Release 2.0
 (`signoff/npd_r2.toml`, on `R2_CPUS`) and its ECO, Release 2.1
-(`signoff/npd_eco2.toml`, on `ECO2_CPUS`, by default those of Release 2.0),
-each with its views, its own checks, its planted checks and its run records.
-It ends by holding the ECO's timing sessions to the Release 2.0 sign-off.
-`RECORD=1` first writes each level's figures to runs/signoff.csv in a
-sign-off run of its own. It runs outside CI, and took 3 h 42 min on fifteen
-CPUs for the four levels in the Release 2.1 release run. Every stage writes its
-database under `build/` and reruns only when the content of its inputs
-changes.
+(`signoff/npd_eco2.toml`), and beside both Release 3.0
+(`signoff/npd_r3.toml`, on `R3_CPUS`), whose sign-off waits for the Release
+2.0 database that its frozen check reads. Each level gets its views, its own
+checks, its planted checks and its run records. `RECORD=1` first writes each
+level's figures to runs/signoff.csv in a sign-off run of its own. It runs
+outside CI. The four levels of Release 2.1 took 3 h 42 min on fifteen CPUs;
+the Release 3.0 chain adds about 1 h 35 min of layout on eight CPUs
+(development build) and its sign-off runs. Every stage writes its database
+under `build/` and reruns only when the content of its inputs changes.
+
+Release 3.0 targets: `make r3-src` (the patched copy in build/r3/src), `make
+r3-final` (GDS in build/r3), `make r3-views`, `make r3-signoff-run`, `make
+r3-own-checks` (four-state reset simulation, scan flush, capture test, clock
+tree, Vt shares, hold cells, spare cells), `make r3-timing-agreement`, `make
+r3-planted`, `make r3-records`, `make r3-trial` (a trial placement projected
+to routing), `make r3-growth` (growth and clock offset on the Release 2.0
+database) and the verification targets `make r3-bench-equal`, `make
+r3-cases-check` and `make r3-mutants`.
 
 Release 2.1 targets: `make eco2-src` (the patched copy in build/eco2/src),
 `make eco2` (the edit, route and finish stages and the GDS in build/eco2),
