@@ -922,3 +922,7 @@ Open weaknesses
 - The SRAM macros are empty in the GDS and typical-only in timing and power, so
   chip DRC and LVS treat them as black boxes and their timing, power and IR
   figures are estimates.
+- In the Release 3.0 development build six spare flops see up to 68.7 ps of
+  clock slew at TT, against the 60 ps limit, on leaves that reach spare groups
+  up to 85 um away. A change that uses those flops needs the leaf repaired
+  first.

@@ -695,7 +695,9 @@ Release 3.0 at 833 ps
 Release 3.0 runs the Release 2.1 function at 1.2 GHz (833 ps at SS) and
 replaces Release 2.1 on the same outline, pins and macro places. The function,
 the register map and every cycle-independent rule of the interface are those
-of Release 2.1.
+of Release 2.1. The floorplan is that of Release 2.0: the same macro places,
+orientations and keep-outs, pin places, power grid and spare-group grid, so
+the data flow runs west to east as before.
 
 Stage budget
 ~~~~~~~~~~~~

@@ -231,6 +231,10 @@ rebuilt the stages up to global route in build/r3 (see below):
 - spare cells: 30 groups of 11 cells, every row point within 22.4 um of a
   group: passed
 - timing agreement of the flow's final report with sign-off: passed
+- scan flush through the 8 chains of 7,403 flops (the 60 spare flops left
+  out), three runs with the memories idle in shift, against the SCANDEF:
+  passed
+- capture test with the ATPG cell constraints of the build: passed
 
 What failed or was not run
 --------------------------
