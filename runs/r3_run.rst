@@ -251,3 +251,21 @@ What failed or was not run
   final database, without the stitch record.
 - The release run of ``make signoff`` at five levels, the planted checks of
   Release 3.0 and its run records under the release bars were not made.
+
+Plan for the release run
+------------------------
+
+Stage times of this build on eight CPUs: synthesis 1 min, floorplan 1 min,
+global placement 12 min, clock tree 3 min, global route 3 min, detailed route
+20 min, route repair 26 min, Vt recovery 4.5 min, finish with the corner
+report in six sessions 8 min, GDS and pictures 4 min, views 5 min, and one
+sign-off run 35 min. The chain of Release 3.0 therefore needs about 2 h 50 min
+of eight CPUs with its record run, its release run, its own checks and its
+records. In the Release 2.1 release run the chains of Releases 1.0 and 2.0
+took 3 h 42 min on CPUs 0-6 and 7-14, most of it in the four sign-off runs
+after the two layouts. The five-level run is planned as
+``make signoff NUM_THREADS=5 CPUS=0-4 ECO1_CPUS=0-4 R2_CPUS=5-9 R3_CPUS=10-14
+RECORD=1``: three chains of five CPUs, which at 40% more work than Release
+2.1 should end in about 5 h 15 min. The chain of Release 3.0 waits for the
+Release 2.0 database only before its sign-off, about 1 h 30 min into the run.
+This plan has not been run.
