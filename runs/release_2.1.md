@@ -13,8 +13,13 @@ AO22 beside the decision unit and a BUFx2 for hold. The flop joins scan chain
 copy of the Release 1.1 sources, and the ECO scripts are in eco/eco2.
 
 The ECO windows are drawn in runs/eco2_windows.png and the routed layout in
-runs/routed_eco2_release_run.png; the release run is recorded in
-runs/eco2_release_run.rst.
+runs/routed_eco2_release_run.png, and the release run is recorded in
+runs/eco2_release_run.rst. The sections below stood in the README when
+Release 2.1 was released and keep its figures and its open items as they
+were then. Since then the Vt recovery summary is timed afresh for Release
+3.0 (Releases 1.0 and 2.0 keep theirs), and the 4.2 ps by which the
+three-corner report read TT and FF setup low was traced
+(runs/r3_corner_session_trace.md).
 
 ## Targets and results of Release 2.1
 
