@@ -30,7 +30,7 @@ SS setup (+30.456 ps) and the hold at every corner (+24.533, +17.798 and +11.671
 
 ## Cause
 
-The functional constraints set every port delay with `{*}$outside`, where `set outside [at_mean_arrival clk_core]`. The sign-off SDC helper measures the clock latency of every register at that moment, takes the mean at each corner, and returns `-clock clk_core -reference_pin PIN` for the register nearest the mean. The input delay of 400 ps, and the output delays, then count from that pin's clock arrival as timed later.
+The functional constraints set every port delay with `{*}$outside`, where `set outside [at_mean_arrival clk_core]`. The sign-off SDC procedure measures the clock latency of every register at that moment, takes the mean at each corner, and returns `-clock clk_core -reference_pin PIN` for the register nearest the mean. The input delay of 400 ps, and the output delays, then count from that pin's clock arrival as timed later.
 
 flow/corner_report.tcl reads the SDC before `set_clocked_parasitics` and `read_spef`, so the latencies are measured on a tree without wires. The mean there is 139.7 ps at TT, against 210.2 ps once the SPEF is read, and the register nearest it is u_window.trailing_columns[563]. Sign-off reads the SPEF before the SDC. With the SPEF read, the flow's register sees the clock 4.242 ps later at TT and 4.231 ps later at FF than sign-off's registers do. The worst TT and FF paths start at the input port cor_ready, so their slack falls by that much. The worst SS path in mode func runs from a register to a clock gate, which is why SS agrees. In mode shift the worst SS path starts at scan_en, and there the same report is 3.7 ps low at SS as well (+499.1 ps against +502.766 ps).
 
@@ -68,7 +68,7 @@ From cor_ready to the D pin of cor_data[30], every cap, slew and delay is the sa
 
 Loading three corners is not the cause of the 4.2 ps. A one-corner TT session with the corner report's order gives +207.496 ps as well, from the same register. The XOR2, XNOR2 and HAxp5 arcs that only the RVT FF library has (Release 2.0 Vt recovery: the -423.3 ps setup figure, Cause) are not on these paths. The order does matter in one-corner sessions too, and without a fixed sign: FF alone picks u_array.step_site[20] on the bare tree and reads +280.934 ps, 3.0 ps above sign-off.
 
-The corners loaded add a second, smaller offset. With several corners the helper takes the register whose largest distance from the mean, over all corners, is least, so one register serves every corner, where sign-off picks one for each. With the SPEF read first but three corners loaded, it picks u_array.g_row[0].u_row.pair_q[0][13], and TT and FF read 0.223 ps and 0.185 ps above sign-off.
+The corners loaded add a second, smaller offset. With several corners the procedure takes the register whose largest distance from the mean, over all corners, is least, so one register serves every corner, where sign-off picks one for each. With the SPEF read first but three corners loaded, it picks u_array.g_row[0].u_row.pair_q[0][13], and TT and FF read 0.223 ps and 0.185 ps above sign-off.
 
 The database and parasitics are those of sign-off. Sign-off reads its own copy of the final database and its TT.spef, which differs from build/r2/final.spef in the `*DATE` line alone (Release 2.1 timing sessions against sign-off, Parasitics).
 
