@@ -411,7 +411,10 @@ and ``b`` as defined under Reset in the interface document, the rules are:
 - Reset clears the configuration registers to 0, so they must be written
   again. The weight words are kept, except that a WEIGHT packet cut by the
   reset can leave its word partly written, because the word is written 256
-  bits at a time. That word must be sent again.
+  bits at a time. That word must be sent again. Releases 1.0 to 2.1 also leave
+  the last quarter (bits 1023 to 768) unwritten when the last beat of a WEIGHT
+  packet transfers at edge ``a + 1``, although that packet is complete, so
+  there the word must be sent again too. Release 3.0 writes it whole.
 
 A reset of the block alone, while its neighbours keep running, is not
 supported, because the three streams then lose their framing.
@@ -863,8 +866,8 @@ the chip floorplan. The figures below come from its development build
      - 833 ps
    * - cycles from the acceptance of round ``c + 2`` to the records of
        center ``c``
-     - as in Release 2.0
-     - the same cycles
+     - given under Release 3.0 in the interface document
+     - the same as Release 2.1
    * - round under the sustained workload
      - 751 cycles, 751 ns
      - 751 cycles, 625.6 ns

@@ -43,7 +43,8 @@ activation memories, so no memory is read or written during a shift. Capture
 runs with ``scan_en`` at 0 and can write a memory from the loaded state of the
 flops that drive its enables, unless the patterns obey the ATPG cell
 constraints (Scan, integration notes). In Release 1.0 both shift and capture
-can write the memories.
+can write the memories. The neighbors make no transfer while ``scan_en`` is 1,
+and a reset follows every scan test.
 
 Input packets
 -------------
@@ -88,7 +89,10 @@ Weight words
 A weight word holds one signed 4-bit weight for each of 8 rows (output channels)
 and 32 lanes (inputs). The weight of row ``k`` and lane ``l`` is at word bits
 ``4 * (32 * k + l) + 3`` to ``4 * (32 * k + l)``. Lanes at and above ``LANES``
-(31 in this design) must be written as zero.
+(31 in this design) must be written as zero. Positions below ``LANES`` that no
+layer uses are ignored. These are lanes 27 and up of the layer-1 word, the
+lanes of the last layer-2 step whose input ``i`` is 216 or above, and rows 2 to
+7 and lanes 8 and up of the layer-3 word.
 
 Each grid ``g`` (0 for X, 1 for Z) uses ``S + 2`` words from address
 ``g * (S + 2)``, where ``S = ceil(216 / LANES)`` is the number of layer-2 steps
@@ -241,11 +245,16 @@ Collisions and ordering
    * - Weight write against the array read
      - Cannot happen, because weight words are written only while no pass
        runs.
-   * - Change of weights, layer-1 bias, layer-1 shift or site mask in
+   * - Change of a layer-2 or layer-3 weight word, L2_BIAS, L2_SHIFT,
+       L3_BIAS or THRESH in mid-stream
+     - Center ``t - 1`` and every later center use the new value, and no
+       center mixes old and new values.
+   * - Change of a layer-1 weight word, L1_BIAS, L1_SHIFT or SITE_MASK in
        mid-stream
      - The passes of rounds ``t + 1`` and ``t + 2`` (centers ``t - 1`` and
        ``t``) combine layer-1 outputs computed before the change with layer-1
-       outputs computed after it. A fault toggle that center ``t - 2`` left for
+       outputs computed after it. At the layer-2 input a center applies the
+       mask of its own pass. A fault toggle that center ``t - 2`` left for
        round ``t - 1`` is applied even if the change masks that site. Send a
        FLUSH first for a clean change.
    * - Round packet while a round waits
@@ -280,21 +289,25 @@ again.
      - ``a + 1``
    * - No transfer on any stream
      - ``a + 2`` to ``b + 2``
-   * - First edge at which a beat can transfer
+   * - First edge at which a beat can transfer, with ``in_ready`` at 1
+       (set at edge ``b + 2``)
      - ``b + 3``
 
 The minimum reset length is 4 cycles (``b - a`` at least 4). It covers the port
 register of the reset, the registered reset copy of each unit, the clock-gate
 latch that lets the reset reach gated registers, and the weight-memory read
-register. Reset clears the configuration registers, the stream state and every
+register. A new reset can begin at any edge after edge ``b`` of the one before
+it. Reset clears the configuration registers, the stream state and every
 partial packet and record. The weight and activation memories keep their
 contents. Activation words of rounds before the first round of the new stream
 read as zero whatever the memory holds.
 
 A beat that transfers at edge ``a + 1`` or earlier without completing its packet
-or record is discarded. The neighbors at all three stream ends (the readout
-aggregator, the matching decoder and the Pauli frame unit) must take the same
-reset, discard their partial packets and records, and start again at a header.
+or record is discarded. A packet whose last beat transfers at edge ``a + 1`` or
+earlier is complete, and a WEIGHT packet so ended writes its whole word. The
+neighbors at all three stream ends (the readout aggregator, the matching decoder
+and the Pauli frame unit) must take the same reset, discard their partial
+packets and records, and start again at a header.
 
 Release 3.0
 -----------
@@ -314,10 +327,12 @@ register map, the decision enable and the stream rules are those of Release
    * - ``clk_core`` period
      - 1,000 ps
      - 833 ps
-   * - cycles of a pass, from the acceptance of round ``c + 2`` to the
-       records of center ``c``
-     - as in Release 2.0
-     - the same cycles as Release 2.1
+   * - cycles from the edge at which the last beat of round ``c + 2``
+       transfers to the edge at which the last beat of the later record of
+       center ``c`` transfers, with the block idle when the round arrives and
+       ``res_ready`` and ``cor_ready`` at 1
+     - 751 at 31 lanes (831 at 28)
+     - 751 at 31 lanes (831 at 28)
    * - round time under the sustained workload
      - 751 cycles (751 ns)
      - 751 cycles (625.6 ns)
@@ -327,6 +342,7 @@ register map, the decision enable and the stream rules are those of Release
 
 Every reset rule of Release 2.1 holds, including the minimum reset length of
 4 cycles and the edges of the table under Reset. No register that Release 3.0
-adds is on the path from the reset pin to the weight read register. The two
-copies of the parser's read pointer are reset with it by the ingress copy of
-the reset, in the same window.
+adds is on the path from the reset pin to the weight read register. The parser,
+its two slots and both copies of its read pointer are reset from the second
+cycle of the ingress copy of the reset, within the minimum reset length, so
+that a beat taken at ``a + 1`` is still counted.

@@ -69,3 +69,11 @@ fails = "sdc"
 name = "layer3_step_before_its_channels_return"
 build = "sed -i -e 's/localparam int DRAIN_CYCLES = 5;/localparam int DRAIN_CYCLES = 4;/' build/r3/src/rtl/npd_sequencer.sv"
 fails = "bench"
+
+# A WEIGHT packet whose last beat transfers at reset edge a + 1 is counted
+# in the first cycle of the ingress reset. Without that cycle its last
+# quarter is never written.
+[[fault]]
+name = "weight_tail_cut_by_reset"
+build = "sed -i -e 's/assign rst_parse = rst && rst_seen;/assign rst_parse = rst;/' build/r3/src/rtl/npd_ingress.sv"
+fails = "bench"

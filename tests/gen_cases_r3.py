@@ -5,6 +5,8 @@ import pathlib
 import random
 import sys
 
+import numpy as np
+
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tests"))
 sys.path.insert(0, str(ROOT / "model"))
@@ -12,8 +14,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import gen_cases  # noqa: E402
 import npd_model as npd  # noqa: E402
 from gen_cases import (  # noqa: E402
-    ALWAYS, HOLD_LIMIT, RANDOM, Case, design_lanes, emit, flush_packet, random_rounds, register_address,
-    round_beats, tuned_config, with_enable,
+    ALWAYS, HOLD_LIMIT, RANDOM, Case, design_lanes, emit, enable_config, flush_packet, random_rounds,
+    register_address, round_beats, tuned_config, weight_packet, with_enable,
 )
 
 # the written files name this generator, not the Release 2.1 one
@@ -111,7 +113,91 @@ def grid_turn(lanes):
     return case
 
 
-TESTS = {"grid_turn": grid_turn}
+def tail_word(pick, lanes, index, old):
+    # a word of the same layer with new weights in every lane that the layer reads
+    steps = npd.layer2_steps(lanes)
+    if index == 0:
+        rows, used = npd.CHANNELS, 27
+    elif index <= steps:
+        rows, used = npd.CHANNELS, min(lanes, 216 - lanes * (index - 1))
+    else:
+        rows, used = 2, 8
+    table = np.zeros((npd.CHANNELS, 32), dtype=np.int64)
+    table[:rows, :used] = pick.integers(-7, 8, (rows, used))
+    word = npd.pack_word(table)
+    changed = npd.unpack_word(word) != npd.unpack_word(old)
+    assert changed[:rows].any(axis=1).all(), "weight_reset_tail: a row of the new word equals the old one"
+    return word
+
+
+def tail_lost(case, address, old, beats):
+    # records of a block that kept the old fourth quarter (rows 6 and 7) of the word
+    model = npd.NpdModel(case.lanes, decision_enable=True)
+    model.memory = list(case.model.memory)
+    low = (1 << 3 * npd.QUARTER_BITS) - 1
+    model.memory[address] = (model.memory[address] & low) | (old & ~low)
+    model.push(beats)
+    return model.records
+
+
+def weight_reset_tail(lanes):
+    case = Case("weight_reset_tail", lanes)
+    rng = random.Random(3201)
+    pick = np.random.default_rng(3202)
+    config = enable_config(lanes, 3201, random_rounds(rng, 8, 0.15))
+    registers = config.register_beats()
+    per_grid = npd.words_per_grid(lanes)
+    steps = npd.layer2_steps(lanes)
+    old_words = [word for g in range(npd.GRIDS)
+                 for word in npd.grid_words(lanes, config.layer1[g], config.layer2[g], config.layer3[g])]
+    case.ready(ALWAYS, ALWAYS, ALWAYS)
+
+    # word address, beats of the packet that transfer at edge a or later, and whether the header waits
+    # behind the passes of a flush with the first payload beat held beside it in the skid buffer. The cut
+    # with its last beat at edge a comes first, so that a quarter lost by a later cut cannot hide its result.
+    cuts = [
+        (per_grid, 1, False),
+        (0, 2, False),
+        (per_grid + 1 + steps // 2, 2, False),
+        (steps, 2, True),
+    ]
+    case.segment()
+    case.send(config.weight_beats(), HOLD_LIMIT)
+    case.send(registers, HOLD_LIMIT)
+    case.send(round_beats(random_rounds(rng, 10, 0.15)) + flush_packet())
+    for address, at_reset, behind_flush in cuts:
+        if behind_flush:
+            case.wait(len(case.model.records) - 2)
+        else:
+            case.wait()
+            case.idle(1000)
+
+        # The timer reset fires one edge after its command, so edge a is the second beat of the last
+        # send. The sends run back to back with in_ready high, and the bound of 0 holds the first beat to it.
+        old = old_words[address]
+        packet = weight_packet(address, tail_word(pick, lanes, address % per_grid, old))
+        split = len(packet) - at_reset - 1
+        case.send(packet[:split])
+        case.reset_random(1, 4, 4)
+        case.send(packet[split:], 0)
+
+        # every register again from edge b + 3, THRESH1 of grid Z last, and no weight word
+        case.segment()
+        after = registers + round_beats(random_rounds(rng, 10, 0.15)) + flush_packet()
+        lost = tail_lost(case, address, old, after)
+        case.send(registers, HOLD_LIMIT)
+        case.send(after[len(registers):])
+        records = case.model.records
+        differ = sum(r["flip"] != l["flip"] or r["fault"] != l["fault"] for r, l in zip(records, lost))
+        assert differ >= 3, f"weight_reset_tail: word {address} decides {differ} centers as the old rows 6 and 7"
+    case.done()
+    return case
+
+
+TESTS = {"grid_turn": grid_turn, "weight_reset_tail": weight_reset_tail}
+
+# also built at 28 lanes, for a bench with LANES set to 28
+LANES28_TESTS = ("weight_reset_tail",)
 
 
 def main():
@@ -119,11 +205,11 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare the files on disk with a fresh build")
     args = parser.parse_args()
 
-    lanes = design_lanes()
-    FOLDER.mkdir(parents=True, exist_ok=True)
     stale = []
-    for name, builder in TESTS.items():
-        stale += emit(with_enable(builder, lanes), FOLDER, name, args.check)
+    for lanes, folder, names in ((design_lanes(), FOLDER, TESTS), (28, FOLDER / "lanes28", LANES28_TESTS)):
+        folder.mkdir(parents=True, exist_ok=True)
+        for name in names:
+            stale += emit(with_enable(TESTS[name], lanes), folder, name, args.check)
     if stale:
         print("stale or missing: " + " ".join(stale))
         return 1

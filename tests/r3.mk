@@ -4,7 +4,7 @@ R3_MUTANTS := $(filter-out %/planted_no_change.patch,$(wildcard tests/mutants/r3
 R3_CHECK_MUTANTS = $(PIN_CPUS) $(PYTHON) tests/eco2_mutants.py --source $(R3_SRC) --threads $(NUM_THREADS) \
   --period-ns 0.833 --random-init 1 --first r3/ --label "r3 mutants"
 
-.PHONY: r3-bench-equal r3-cases-check r3-mutants
+.PHONY: r3-bench-equal r3-cases-check r3-mutants r3-bench28
 
 # The planted copy changes one line of the bench, so the check must fail on it.
 r3-bench-equal: $(R3_SRC)/design.json
@@ -19,6 +19,12 @@ r3-bench-equal: $(R3_SRC)/design.json
 
 r3-cases-check:
 	$(PYTHON) tests/gen_cases_r3.py --check
+
+# the case sets of Release 3.0 that are generated for LANES 28 as well
+R3_BENCH28_TESTS = r3/lanes28/weight_reset_tail
+
+r3-bench28: $(R3_SRC)/design.json
+	$(PIN_CPUS) bash tests/r3_bench28.sh $(R3_SRC) $(R3_VERIFY)/bench28 $(R3_BENCH28_TESTS)
 
 # The planted copy differs from the patched copy in a comment alone, so the
 # check must report it as a survivor.

@@ -334,6 +334,17 @@ def test_weight_packet_writes_quarters():
     assert model.memory[5] == (new & ((1 << 512) - 1)) | (old & ~((1 << 512) - 1))
 
 
+def test_weight_packet_complete_before_reset_is_written_whole():
+    # the last beat may transfer as late as edge a + 1 of the reset, and the packet is then complete
+    model = NpdModel(32)
+    old = (1 << 1024) - 1
+    new = 0x0123456789ABCDEF << 960 | 0x5A5A
+    model.push(weight_packet(5, old))
+    model.push(weight_packet(5, new))
+    model.reset()
+    assert model.memory[5] == new
+
+
 # malformed packets
 
 def junk_packets():
