@@ -7,7 +7,6 @@ set corners {SS FF}
 set modes {func shift}
 set insertion_limit 350.0
 set skew_limit 80.0
-set build build/checks/clock_tree
 
 proc library_files {corner} {
   set platform $::env(FLOW_HOME)/platforms/asap7
@@ -124,6 +123,10 @@ proc measure {} {
   set unclocked {}
   set latest -1e30
   set earliest 1e30
+  set register_latest -1e30
+  set register_earliest 1e30
+  set macro_latest -1e30
+  set macro_earliest 1e30
   set insertion -1e30
   foreach {pin_name is_macro} $sinks {
     if {![dict exists $tree $pin_name]} {
@@ -140,16 +143,22 @@ proc measure {} {
       set insertion $arrival
       set insertion_pin $pin_name
     }
-    if {!$is_macro} {
+    # skew over every sink, the memories' clock pins included
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin_name
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin $pin_name
+    }
+    if {$is_macro} {
+      set macro_latest [expr {max($macro_latest, $arrival)}]
+      set macro_earliest [expr {min($macro_earliest, $arrival)}]
+    } else {
       incr registers
-      if {$arrival > $latest} {
-        set latest $arrival
-        set latest_pin $pin_name
-      }
-      if {$arrival < $earliest} {
-        set earliest $arrival
-        set earliest_pin $pin_name
-      }
+      set register_latest [expr {max($register_latest, $arrival)}]
+      set register_earliest [expr {min($register_earliest, $arrival)}]
     }
   }
 
@@ -186,6 +195,13 @@ proc measure {} {
     puts $result [format "skew %.1f" [expr {$latest - $earliest}]]
     puts $result "latest_pin [list $latest_pin]"
     puts $result "earliest_pin [list $earliest_pin]"
+    puts $result [format "register_skew %.1f" [expr {$register_latest - $register_earliest}]]
+    puts $result [format "register_arrivals %.1f-%.1f" $register_earliest $register_latest]
+    if {$macro_latest > -1e30} {
+      puts $result [format "macro_arrivals %.1f-%.1f" $macro_earliest $macro_latest]
+    } else {
+      puts $result "macro_arrivals none"
+    }
   }
   puts $result [format "worst_slew %.1f" $worst_slew]
   puts $result "worst_slew_pin [list $worst_slew_pin]"
@@ -258,6 +274,8 @@ if {[llength $problems]} {
   exit 1
 }
 
+# the sessions' files go beside the database, so that builds can be checked side by side
+set build [file join [file dirname $database] checks clock_tree]
 file mkdir $build
 set pin_cpus {}
 if {[info exists ::env(CPUS)] && $::env(CPUS) ne ""} {
@@ -298,7 +316,8 @@ unset ::env(CLOCK_TREE_RESULT)
 
 # report
 puts "database $database"
-puts [format "%-6s %-6s %-10s %7s %10s %9s %11s %11s  %s" corner mode parasitics sinks insertion skew "clock slew" "slew limit" result]
+puts [format "%-6s %-6s %-10s %7s %10s %9s %9s %13s %13s %11s %11s  %s" corner mode parasitics sinks insertion skew \
+  "reg skew" "registers" "memories" "clock slew" "slew limit" result]
 foreach corner $corners {
   foreach mode $modes {
     set values [dict get $results $corner $mode]
@@ -312,6 +331,9 @@ foreach corner $corners {
       lappend problems "$label: no register clock pin reached from clk_core"
       set insertion -
       set skew -
+      dict set values register_skew -
+      dict set values register_arrivals -
+      dict set values macro_arrivals -
     } else {
       set insertion [dict get $values insertion]
       set skew [dict get $values skew]
@@ -331,12 +353,14 @@ foreach corner $corners {
     if {[dict get $values over_limit]} {
       lappend problems "$label: [dict get $values over_limit] clock tree pins exceed the slew limit of [dict get $values slew_limit] ps, worst [dict get $values worst_slew] ps at [dict get $values worst_slew_pin]"
     }
-    puts [format "%-6s %-6s %-10s %7d %10s %9s %11s %11s  %s" $corner $mode [dict get $values parasitics] \
-      [dict get $values sinks] $insertion $skew [dict get $values worst_slew] [dict get $values slew_limit] \
+    puts [format "%-6s %-6s %-10s %7d %10s %9s %9s %13s %13s %11s %11s  %s" $corner $mode [dict get $values parasitics] \
+      [dict get $values sinks] $insertion $skew [dict get $values register_skew] [dict get $values register_arrivals] \
+      [dict get $values macro_arrivals] [dict get $values worst_slew] [dict get $values slew_limit] \
       [expr {[llength $problems] > $before ? "fail" : "pass"}]]
   }
 }
 puts "times in ps without derates, limits $insertion_limit insertion and $skew_limit skew at every corner and mode"
+puts "skew is taken over every sink of clk_core, the memories' clock pins included; reg skew over the registers alone"
 foreach problem $problems {
   puts "  $problem"
 }

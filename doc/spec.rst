@@ -506,10 +506,28 @@ delay. Its structure is as follows.
   the latest sink.
 
 The clock pins of the eight macros are disconnected before the tree is built
-and joined afterwards, each through a buffer of its own, to the nearest net of
-the free-running registers' subtree that drives leaf buffers. A macro is then
-clocked at the depth of the registers around it, instead of on a separate
-macro tree, which keeps hold repair at the macro inputs small.
+and joined afterwards, each through a buffer of its own, to the free-running
+registers' subtree rather than to a separate macro tree. Where each joins
+depends on the release:
+
+- Release 1.0 (and its ECO, Release 1.1): at the nearest net that drives leaf
+  buffers, so that the macro sits at the depth of the registers around it, and
+  the macros are balanced with the registers.
+- Releases 2.0 and 2.1: at a tap two levels above that net, outside the
+  balance, so that the macros are clocked about 75 ps ahead of the registers'
+  mean arrival at SS and their 50 ps of input hold needs no buffers. Over every
+  sink this exceeds the skew limit (integration notes, Clock).
+- Release 3.0: at a tap two levels above that net, inside the balance, whose
+  goal for a macro is 20 ps ahead of the latest register subtree rather than
+  at it. The macros then arrive with the earliest registers, which leaves
+  their inputs some hold time and keeps every sink within the skew limit.
+
+Spare flops join the nearest free-running leaf. In Release 3.0 a spare flop
+more than 30 um from every such leaf gets a leaf buffer of its own, driven
+from the nearest net above the leaves.
+
+The skew limit in the table below covers every sink of ``clk_core``: register
+clock pins, spare flops and the eight macro clock pins.
 
 .. list-table::
    :header-rows: 1

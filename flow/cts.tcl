@@ -434,6 +434,23 @@ if {$::env(CTS_MACRO_UNBALANCED)} {
   }
 }
 
+# With CTS_MACRO_LEAD, units that clock memories alone are balanced to that
+# lead ahead of the registers, which leaves the memories' inputs some hold
+# time and keeps every sink within the skew limit.
+set macro_lead [expr {[info exists ::env(CTS_MACRO_LEAD)] ? $::env(CTS_MACRO_LEAD) : 0}]
+set macro_units {}
+dict for {name unit} $units {
+  set blocks 1
+  foreach iterm [lindex $unit 1] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set blocks 0
+    }
+  }
+  if {$blocks} {
+    dict set macro_units $name 1
+  }
+}
+
 # Every unit whose latest sink is early by a delay step or more gets delay
 # buffers in front of it. The step is taken on the long side of the
 # buffer's delay, so that no unit passes the latest one.
@@ -457,7 +474,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   set added 0
   dict for {name arrival} $latest {
-    set count [expr {int(floor(($target - $arrival) / $::env(CTS_DELAY_STEP)))}]
+    set goal [expr {[dict exists $macro_units $name] ? $target - $macro_lead : $target}]
+    set count [expr {int(floor(($goal - $arrival) / $::env(CTS_DELAY_STEP)))}]
     for {set step 0} {$step < $count} {incr step} {
       lassign [dict get $units $name] top sinks
       set driver_net [[lindex $top 0] getNet]
@@ -517,9 +535,90 @@ foreach iterm $spare_clocks {
   $iterm connect $best
   set spare_distance [expr {max($spare_distance, $best_distance)}]
 }
+
+# Spare flops beyond CTS_SPARE_REACH of every free leaf get leaves of
+# their own, driven from the nearest net above the free leaves, since one
+# leaf that gathers the flops of a wide area misses the clock slew limit.
+set spare_leaves 0
+if {[info exists ::env(CTS_SPARE_REACH)] && $::env(CTS_SPARE_REACH) > 0 && [llength $spare_clocks] > 0} {
+  set reach [dbu $::env(CTS_SPARE_REACH)]
+  set parents {}
+  foreach leaf $leaf_nets {
+    set input_net [[[[lindex $leaf 0] getFirstOutput] getInst] findITerm A]
+    set input_net [$input_net getNet]
+    if {![dict exists $parents [$input_net getName]] && [$input_net getFirstOutput] ne "NULL"} {
+      dict set parents [$input_net getName] [list $input_net {*}[center [[$input_net getFirstOutput] getInst]]]
+    }
+  }
+
+  # far flops gathered around seeds, in a fixed order
+  set clusters {}
+  foreach iterm $spare_clocks {
+    lassign [center [[[$iterm getNet] getFirstOutput] getInst]] leaf_x leaf_y
+    lassign [center [$iterm getInst]] x y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) <= $reach} {
+      continue
+    }
+    set joined 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] seed_x seed_y members
+      if {abs($seed_x - $x) + abs($seed_y - $y) <= $reach && [llength $members] < $::env(CTS_CLUSTER_SIZE)} {
+        lset clusters $index 2 [concat $members [list [list $iterm $x $y]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list $x $y [list [list $iterm $x $y]]]
+    }
+  }
+
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+    set best ""
+    set best_distance Inf
+    dict for {name parent} $parents {
+      set distance [expr {abs([lindex $parent 1] - $x) + abs([lindex $parent 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best [lindex $parent 0]
+        set best_distance $distance
+      }
+    }
+    set master [[ord::get_db] findMaster [leaf_master [llength $members]]]
+    set buffer [odb::dbInst_create $block $master clkbuf_spare_$spare_leaves]
+    set net [odb::dbNet_create $block clknet_spare_$spare_leaves]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [legal_point $x $y] buffer_x buffer_y
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    incr spare_leaves
+  }
+  if {$spare_leaves > 0} {
+    detailed_placement
+  }
+}
+
 if {[llength $spare_clocks] > 0} {
+  set spare_distance 0
+  foreach iterm $spare_clocks {
+    lassign [center [[[$iterm getNet] getFirstOutput] getInst]] leaf_x leaf_y
+    lassign [center [$iterm getInst]] x y
+    set spare_distance [expr {max($spare_distance, abs($leaf_x - $x) + abs($leaf_y - $y))}]
+  }
   lappend balance_lines [format "%-28s %d, at most %.1f um from the leaf buffer" "spare flops on free leaves" \
     [llength $spare_clocks] [microns $spare_distance]]
+  if {[info exists ::env(CTS_SPARE_REACH)] && $::env(CTS_SPARE_REACH) > 0} {
+    lappend balance_lines [format "%-28s %d" "spare flop leaves" $spare_leaves]
+  }
 }
 
 # Chains stitched again in the order of the tree, so that most scan hops

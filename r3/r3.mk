@@ -13,14 +13,20 @@ R3_SDC_SHIFT := $(R3_SRC)/constraints/shift.sdc
 R3_CONSTRAINTS = $$(sort $$(wildcard $(R3_SRC)/constraints/*.sdc $(R3_SRC)/constraints/*/*.sdc))
 # the func period that synthesis maps for, in ps
 R3_PERIOD_PS = 833
+# The memories stay on taps two levels above the leaves but join the
+# balance, this many ps ahead of the registers, so that the skew limit
+# holds over every sink and their inputs keep some hold time.
+R3_MACRO_LEAD = 20
+# spare flops further than this from a free leaf, in um, get leaves of their own
+R3_SPARE_REACH = 30
 
 # The flow of Release 2.0 (chains in tree order, scan_en repaired in mode
 # shift, FF libraries first, spares) with the settings of Release 3.0.
 R3_SETTINGS = BUILD=$(R3) NETLIST=$(R3_NETLIST) \
   SDC_FUNC=$(R3_SDC_FUNC) SDC_SHIFT=$(R3_SDC_SHIFT) \
   CONSTRAINTS='$(R3_CONSTRAINTS)' SHIFT_GATE_CASE=0 LIB_FIRST_CORNER=FF \
-  CTS_SCAN_RESTITCH=1 CTS_SHIFT_REPAIR=1 CTS_MACRO_LEVELS=$(R2_MACRO_LEVELS) CTS_MACRO_UNBALANCED=1 CTS_LEAF_SIZES='$(R2_LEAF_SIZES)' \
-  SPARE_PITCH=$(R2_SPARE_PITCH) \
+  CTS_SCAN_RESTITCH=1 CTS_SHIFT_REPAIR=1 CTS_MACRO_LEVELS=$(R2_MACRO_LEVELS) CTS_MACRO_UNBALANCED=0 CTS_MACRO_LEAD=$(R3_MACRO_LEAD) CTS_LEAF_SIZES='$(R2_LEAF_SIZES)' \
+  SPARE_PITCH=$(R2_SPARE_PITCH) CTS_SPARE_REACH=$(R3_SPARE_REACH) \
   CTS_HOLD_MARGIN=$(R2_CTS_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R2_GRT_HOLD_MARGIN) ECO_HOLD_MARGIN=$(R2_ECO_HOLD_MARGIN) \
   VT_RETIME_SUMMARY=1 REPORT_CORNER_SESSIONS=1 \
   RECORDS_RUN=build/signoff/npd_r3 RECORDS_DATABASE=$(R3)/final.odb RECORDS_REGISTERS=$(R3)/synth/registers.txt \
@@ -59,7 +65,7 @@ $(R3_NETLIST): $(R3)/stamps/r3_synth.sha
 	  SYNTH_PERIOD_PS=$(R3_PERIOD_PS) SYNTH_SDC=$(R3_SDC_FUNC) $(PIN_CPUS) bash flow/synth/run.sh
 	@test -s $@
 
-.PHONY: r3-src r3-synth r3-place r3-final r3-views r3-own-checks r3-planted r3-records r3-function r3-early \
+.PHONY: r3-src r3-synth r3-place r3-cts r3-final r3-views r3-own-checks r3-planted r3-records r3-function r3-early \
   r3-floorplan-check r3-signoff-run r3-trial
 r3-src: $(R3_SRC)/design.json
 
@@ -68,6 +74,9 @@ r3-synth: r3-src
 
 r3-place: r3-src
 	$(R3_MAKE) detail_place
+
+r3-cts: r3-src
+	$(R3_MAKE) $(R3)/cts.odb
 
 r3-final: r3-src
 	$(R3_MAKE) final
@@ -193,4 +202,4 @@ r3-wait-for-r2:
 # sign-off and the floorplan and scan check, the bench equality and the
 # mutants of the new lines
 .PHONY: ci-r3
-ci-r3: r3-function r3-early r3-floorplan-check r3-bench-equal r3-mutants
+ci-r3: r3-function r3-early r3-floorplan-check r3-bench-equal r3-mutants r3-bench28 r3-cases-check

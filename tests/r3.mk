@@ -1,6 +1,10 @@
 # Release 3.0: the 2.1 bench held equal, its own cases and the mutants of the new lines
 R3_VERIFY = $(BUILD)/r3_verify
-R3_MUTANTS := $(filter-out %/planted_no_change.patch,$(wildcard tests/mutants/r3/*.patch))
+# A survivor that no bench run can kill: it resets the parser also in the
+# cycle after the ingress reset ends, when the slots are empty and no beat can
+# arrive until b + 3. It runs on its own and must keep surviving.
+R3_SURVIVORS := tests/mutants/r3/reset_window_late.patch
+R3_MUTANTS := $(filter-out %/planted_no_change.patch $(R3_SURVIVORS),$(wildcard tests/mutants/r3/*.patch))
 R3_CHECK_MUTANTS = $(PIN_CPUS) $(PYTHON) tests/eco2_mutants.py --source $(R3_SRC) --threads $(NUM_THREADS) \
   --period-ns 0.833 --random-init 1 --first r3/ --label "r3 mutants"
 
@@ -31,3 +35,4 @@ r3-bench28: $(R3_SRC)/design.json
 r3-mutants: $(R3_SRC)/design.json
 	$(R3_CHECK_MUTANTS) --build $(R3_VERIFY)/mutants $(R3_MUTANTS)
 	$(R3_CHECK_MUTANTS) --build $(R3_VERIFY)/mutants/planted --planted tests/mutants/r3/planted_no_change.patch
+	$(R3_CHECK_MUTANTS) --build $(R3_VERIFY)/mutants/survivors --planted --label "r3 known survivors" $(R3_SURVIVORS)
