@@ -30,7 +30,8 @@ cts_inputs := $(BUILD)/detail_place.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corne
 global_route_inputs := $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/global_route.tcl
 detail_route_inputs := $(BUILD)/global_route.odb $(FLOW_COMMON) flow/detail_route.tcl
 route_repair_inputs := $(BUILD)/detail_route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/route_repair.tcl
-vt_recover_inputs := $(BUILD)/route_repair.odb $(BUILD)/route_repair_after.spef $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/vt_recover.tcl
+vt_recover_inputs := $(BUILD)/route_repair.odb $(BUILD)/route_repair_after.spef $(CONSTRAINTS) $(FLOW_COMMON) flow/corners.tcl flow/vt_recover.tcl \
+  $(if $(VT_SETUP_ECO),flow/setup_eco.tcl)
 finish_inputs := $(BUILD)/vt_recover.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/finish.tcl
 
 # settings each stage reads

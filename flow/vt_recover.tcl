@@ -241,3 +241,25 @@ if {$hold_after < min($hold_before, 0)} {
 }
 write_stage vt_recover
 write_summary vt_recover $lines
+
+# Where VT_SETUP_ECO is set, paths that the recovery session saw above the
+# margin but that fall under it with the parasitics read ahead of the
+# constraints (as sign-off reads them) get faster flavors, in sessions of one
+# corner each (flow/setup_eco.tcl), which rewrite the stage's database.
+if {[info exists ::env(VT_SETUP_ECO)] && $::env(VT_SETUP_ECO)} {
+  set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 1}]
+  foreach phase {hold setup verify} {
+    set ::env(SETUP_ECO_PHASE) $phase
+    set log $build/logs/setup_eco_$phase.log
+    if {[catch {exec openroad -no_splash -threads $threads -exit [file join [file dirname [info script]] setup_eco.tcl] >& $log}]} {
+      utl::error FLW 122 "setup ECO session $phase failed, see $log"
+    }
+  }
+  set summary [open $build/reports/vt_recover.txt a]
+  foreach name {setup verify} {
+    set stream [open $build/setup_eco/$name.txt]
+    puts -nonewline $summary [read $stream]
+    close $stream
+  }
+  close $summary
+}

@@ -19,6 +19,13 @@ R3_PERIOD_PS = 833
 R3_MACRO_LEAD = 20
 # spare flops further than this from a free leaf, in um, get leaves of their own
 R3_SPARE_REACH = 30
+# The setup ECO after the recovery (flow/setup_eco.tcl) swaps cells one
+# flavor faster on every path under this margin at SS, in ps, but no cell
+# whose hold slack at FF is under the guard, and fails if hold at FF falls
+# under the floor.
+R3_ECO_SETUP_MARGIN = 8
+R3_ECO_HOLD_GUARD = 30
+R3_ECO_HOLD_FLOOR = 5
 
 # The flow of Release 2.0 (chains in tree order, scan_en repaired in mode
 # shift, FF libraries first, spares) with the settings of Release 3.0.
@@ -29,6 +36,7 @@ R3_SETTINGS = BUILD=$(R3) NETLIST=$(R3_NETLIST) \
   SPARE_PITCH=$(R2_SPARE_PITCH) CTS_SPARE_REACH=$(R3_SPARE_REACH) \
   CTS_HOLD_MARGIN=$(R2_CTS_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R2_GRT_HOLD_MARGIN) ECO_HOLD_MARGIN=$(R2_ECO_HOLD_MARGIN) \
   VT_RETIME_SUMMARY=1 REPORT_CORNER_SESSIONS=1 \
+  VT_SETUP_ECO=1 VT_ECO_SETUP_MARGIN=$(R3_ECO_SETUP_MARGIN) VT_ECO_HOLD_GUARD=$(R3_ECO_HOLD_GUARD) VT_ECO_HOLD_FLOOR=$(R3_ECO_HOLD_FLOOR) \
   RECORDS_RUN=build/signoff/npd_r3 RECORDS_DATABASE=$(R3)/final.odb RECORDS_REGISTERS=$(R3)/synth/registers.txt \
   VT_RECORD_CONFIG=signoff/npd_r3.toml VT_RECORD_REPORT=build/signoff/npd_r3/report.json
 
