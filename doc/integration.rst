@@ -113,21 +113,38 @@ derates, for a rising and a falling edge at the pin.
    * - final timing report, fall, min to max
      - 253.1 to 310.9
      - 167.6 to 216.2
-   * - clock tree check, insertion and skew
+   * - clock tree check, insertion over every sink and skew over the
+       registers and spare flops
      - 294.5 and 46.2
      - 203.1 and 32.6
    * - sign-off, mean arrival at the registers
      - 265.1
      - 178.1
 
-In Release 2.0 the memories take their clock two levels above the leaves of
-the tree and are not balanced with the registers, so that their 50 ps input
-hold needs no buffers. They are clocked about 75 ps ahead of the registers'
-mean arrival at SS, which sets the models' minimum latency. From the Release
-2.0 release run: Liberty latency, rise, 193.7 to 284.5 ps at SS and 133.1 to
-199.3 ps at FF; clock tree check, insertion and skew at the registers, 295.0
-and 39.2 ps at SS and 204.1 and 31.6 ps at FF; sign-off's mean arrival at the
-registers, 268.7 ps at SS and 180.1 ps at FF.
+The clock tree check takes its skew over every sink of ``clk_core``: the
+register clock pins, the spare flops and the eight memory clock pins. The
+table's row for it comes from the Release 1.0 release run, when the check took
+skew over the registers alone; Release 1.0 balances its memories with the
+registers, but its skew over every sink was not measured again.
+
+In Releases 2.0 and 2.1 the memories take their clock two levels above the
+leaves of the tree and are not balanced with the registers, so that their
+50 ps input hold needs no buffers. They are clocked about 75 ps ahead of the
+registers' mean arrival at SS, which sets the models' minimum latency. From
+the Release 2.0 release run: Liberty latency, rise, 193.7 to 284.5 ps at SS
+and 133.1 to 199.3 ps at FF; clock tree check, insertion 295.0 ps at SS and
+204.1 ps at FF; skew over the registers and spare flops alone 39.2 ps at SS
+and 31.6 ps at FF; sign-off's mean arrival at the registers, 268.7 ps at SS
+and 180.1 ps at FF. Over every sink the skew is 82.4 ps at SS, memories at
+212.6 to 235.8 ps against registers at 255.7 to 295.0 ps, and 60.7 ps at FF
+(clock tree check on a rebuild of Release 2.0 that gives the same insertion
+and register skew). Releases 2.0 and 2.1 therefore miss the skew limit of
+80 ps at SS by 2.4 ps at their memory clock pins.
+
+Release 3.0 balances the memories too, 20 ps ahead of the latest register
+subtree (Clocking, in the specification), and gives spare flops far from a
+free-running leaf leaves of their own. Its figures are under Release 3.0
+below.
 
 The model latency is a scalar for an ideal edge at the pin. The final timing
 report keeps the BUFx4_ASAP7_75t_R that the constraints place in front of
@@ -851,8 +868,8 @@ Release 3.0
 Release 3.0 runs ``clk_core`` at 833 ps (1.2 GHz) in mode func and keeps the
 ports, pin order, outline, macros, power grid layers, scan ports, register
 map and reset rules of Release 2.1, so it drops into the Release 2.1 place in
-the chip floorplan. The figures below come from its development build
-(runs/r3_run.rst) and are not yet those of a release run.
+the chip floorplan. The figures below come from its second run
+(runs/r3_second_run.rst) and are not yet those of a release run.
 
 .. list-table::
    :header-rows: 1
@@ -873,13 +890,25 @@ the chip floorplan. The figures below come from its development build
      - 751 cycles, 625.6 ns
    * - power at TT, sustained workload
      - 65.90 mW
-     - 79.73 mW (estimate, typical-only memory views)
+     - 80.22 mW (estimate, typical-only memory views)
    * - Vt mix
      - SLVT 1.2%, LVT 14.8%, RVT 84.1%
-     - SLVT 1.0%, LVT 23.1%, RVT 75.9%
-   * - clock insertion and skew at SS
-     - 295.0 and 39.3 ps
-     - 306.8 and 45.0 ps
+     - SLVT 1.1%, LVT 21.1%, RVT 77.8%
+   * - clock insertion at SS, over every sink
+     - 295.0 ps
+     - 326.5 ps
+   * - clock skew at SS over every sink: registers, spare flops and the
+       eight memory clock pins, without derates
+     - 82.4 ps (memories 212.6 to 235.8 ps, registers and spare flops 255.7
+       to 295.0 ps)
+     - 70.6 ps (memories 255.9 to 272.0 ps, registers and spare flops 257.8
+       to 326.5 ps)
+   * - clock skew at SS over the registers and spare flops alone
+     - 39.2 ps
+     - 68.7 ps
+   * - cells inserted for hold
+     - 867
+     - 2,343 (169 at memory inputs)
 
 The SDC of Release 3.0 differs from that of Release 2.1 in the period of
 ``clk_core`` alone. The port delays keep their absolute values (400 ps in,
@@ -925,7 +954,10 @@ Open weaknesses
 - The SRAM macros are empty in the GDS and typical-only in timing and power, so
   chip DRC and LVS treat them as black boxes and their timing, power and IR
   figures are estimates.
-- In the Release 3.0 development build six spare flops see up to 68.7 ps of
-  clock slew at TT, against the 60 ps limit, on leaves that reach spare groups
-  up to 85 um away. A change that uses those flops needs the leaf repaired
-  first.
+- In Release 3.0 every spare flop lies within 28.1 um of its leaf buffer, 22
+  of them on six spare-flop leaves of their own, which are among the latest
+  sinks of the tree (up to 326.5 ps at SS). A change that uses one may take
+  its clock from that leaf as it stands.
+- Release 3.0 holds 2,343 hold cells, over its target of 1,500: the memories
+  join the balance and their inputs take 169, and the tree spreads wider
+  than in the development run.

@@ -522,9 +522,10 @@ depends on the release:
   at it. The macros then arrive with the earliest registers, which leaves
   their inputs some hold time and keeps every sink within the skew limit.
 
-Spare flops join the nearest free-running leaf. In Release 3.0 a spare flop
-more than 30 um from every such leaf gets a leaf buffer of its own, driven
-from the nearest net above the leaves.
+Spare flops join the nearest free-running leaf. In Release 3.0 the spare
+flops more than 30 um from every such leaf are gathered, within 30 um of each
+other, on spare-flop leaves of their own, each driven from the nearest net
+above the free-running leaves.
 
 The skew limit in the table below covers every sink of ``clk_core``: register
 clock pins, spare flops and the eight macro clock pins.

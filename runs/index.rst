@@ -248,3 +248,13 @@ reached (taps included after the floorplan).
      - 0
      - 8,069.1
      - r3_run
+   * - Release 3.0 second run
+     - ``e8fad69``
+     - route, setup ECO and finish, sign-off without the release bars (PASS; own check of hold cells fails, 2,343 of 1,500)
+     - +19.8 ps (shift +419.7 ps)
+     - 0
+     - +8.7 ps (FF)
+     - not kept
+     - 0
+     - 8,231.7
+     - r3_second_run

@@ -9,11 +9,11 @@ residual syndromes (64-bit stream) and the corrections (32-bit stream). It is
 implemented flat on ASAP7 in the slow corner, at 1.0 GHz (Releases 1.0 to 2.1)
 and at 1.2 GHz (Release 3.0).
 
-<img src="runs/r3_placement.png" width="520" alt="Release 3.0 placement by unit">
+<img src="runs/r3_second_run_placement.png" width="520" alt="Release 3.0 placement by unit">
 
-The Release 3.0 development build by unit, with the 30 spare groups (red), the
-hold buffers and the clock tree, drawn by flow/placement_image.py from its
-final database. Its routed layout is runs/routed_r3_run.png.
+The Release 3.0 build of the second run by unit, with the 30 spare groups
+(red), the hold buffers and the clock tree, drawn by flow/placement_image.py
+from its final database. Its routed layout is runs/routed_r3_second_run.png.
 
 **Release 3.0** is a 1.2 GHz grade of Release 2.1 (``clk_core`` at 833 ps at
 SS), a drop-in on the same outline, pins and pin order. Its sources are the
@@ -23,10 +23,13 @@ projected to routing with the growth that Release 2.0 showed, put the misses
 in the parser, the threshold compare and the ready-loaded output registers,
 not in the array (runs/r3_trials.rst). The patch cuts those stages without
 adding a cycle: the skid slots are decoded in place with registered copies of
-the read pointer, a payload pop no longer waits for the header decode, both
+the read pointer, a payload pop does not wait for the header decode, both
 grids' thresholds are compared side by side with the grid selecting last, and
-the output registers take the ready as their last select. A round still takes
-751 cycles, now 625.6 ns.
+the output registers take the ready as their last select. The parser takes
+the reset one cycle after the rest of the ingress, so that a WEIGHT packet
+whose last beat transfers at reset edge ``a + 1`` writes its whole word,
+which Releases 1.0 to 2.1 do not (integration notes, Reset). A round still
+takes 751 cycles, 625.6 ns.
 
 **Release 2.1** adds a decision enable as a metal-only ECO on Release 2.0
 (runs/release_2.1.md). **Release 2.0** is a second implementation of the
@@ -37,56 +40,78 @@ them off together.
 
 ## Targets and results of Release 3.0
 
-The Release 3.0 figures come from the development build of commit `9f2a05c`
-(runs/r3_run.rst): `make r3-final`, then `signoff run signoff/npd_r3.toml
---record` and the project's own scripts on its final database. The release
-run of `make signoff` at five levels has not been made, so Release 3.0 is not
-signed off. The Release 2.1 figures are those of its release run
+The Release 3.0 figures come from the second run of Release 3.0, a layout of
+the sources and flow of commit `e8fad69` in an empty build folder
+(runs/r3_second_run.rst): `make r3-cts` and `make r3-final` with
+`NUM_THREADS=8`, then `signoff run signoff/npd_r3.toml --record` and the
+project's own scripts on its final database. That sign-off run gave SIGNOFF
+PASS (30 checks passed; antenna, rebuilt, levels and record not applicable).
+The release run of `make signoff` at five levels has not been made. The Release 2.1 figures are those of its release run
 (runs/release_2.1.md).
 
 | Target | Limit of 3.0 | Release 3.0 | Release 2.1 | Source |
 |---|---|---|---|---|
-| `clk_core`, func, at SS | 833 ps, setup and hold met in func and shift at SS, TT and FF | met: setup +30.2 ps (SS), hold +11.1 ps (FF), shift setup +332.0 ps | 1,000 ps: +30.5, +11.6, +502.7 ps | `slack` |
+| `clk_core`, func, at SS | 833 ps, setup and hold met in func and shift at SS, TT and FF | met: setup +19.8 ps (SS), hold +8.7 ps (FF), shift setup +419.7 ps | 1,000 ps: +30.5, +11.6, +502.7 ps | `slack` |
 | Footprint | outline, pins and pin order of 2.0/2.1 | unchanged | | `frozen` |
 | Round time, sustained workload | at most 780 cycles (650 ns) | 751 cycles (625.6 ns) | 751 cycles | bench run `test=workload` |
-| Vt mix, final | SLVT at most 28%, RVT at least 35% | SLVT 1.0%, LVT 23.1%, RVT 75.9% | SLVT 1.2%, RVT 84.1% | checks/vt_share.py |
-| Vt mix, timing closed | recorded | SLVT 1.0%, LVT 98.3%, RVT 0.7%, setup +41.2 ps in the flow | | flow Vt summary |
-| Clock at SS | insertion 350 ps, skew 80 ps | 306.8 ps and 45.0 ps | 295.0 and 39.3 ps | checks/clock_tree.tcl |
-| Clock-pin slew at TT | at most 60 ps | **68.7 ps on six spare flops, open** | 55.2 ps | `clocks` |
-| Static IR drop, macros at 3.6 and 1.8 mW | 3% per rail | 1.21% | 1.25% | `ir` |
-| Power at TT, workload at 833 ps | at most 84.0 mW | 79.73 mW | 65.90 mW at 1,000 ps | goal `power_mw` |
-| Standard-cell area, spares included | at most 9,000 um2 | 8,069.1 um2 | 7,974.7 um2 | goal `cell_area_um2` |
-| Cells inserted for hold | at most 1,500 | 1,052 | 867 | checks/hold_cells.py |
-| Scan | 8 chains balanced within one flop, memories idle in shift | 8 chains of 925 or 926 flops | 924 or 925 | checks/floorplan_check.py (placed), checks/scan_flush.py |
-| Spares | every row point within 25 um of a group | 22.4 um, 30 groups | 22.3 um | checks/spare_cells.py |
+| Vt mix, final | SLVT at most 28%, RVT at least 35% | SLVT 1.1%, LVT 21.1%, RVT 77.8% | SLVT 1.2%, RVT 84.1% | checks/vt_share.py |
+| Vt mix, timing closed | recorded | SLVT 1.1%, LVT 98.3%, RVT 0.7%; sign-off setup -1.9 ps at SS there, closed by the setup ECO after the recovery | | scripts/vt_record.py |
+| Clock at SS: insertion over every sink | at most 350 ps | 326.5 ps | 295.0 ps | checks/clock_tree.tcl |
+| Clock at SS: skew over every sink (registers, 60 spare flops, 8 memory clock pins), without derates | at most 80 ps | 70.6 ps (registers and spare flops alone 68.7 ps) | **82.4 ps, a miss** (registers alone 39.2 ps; Release 2.0 rebuild) | checks/clock_tree.tcl |
+| Clock-pin slew at TT | at most 60 ps | 44.2 ps | 55.2 ps | `clocks` |
+| Static IR drop, macros at 3.6 and 1.8 mW | 3% per rail | 1.19% | 1.25% | `ir` |
+| Power at TT, workload at 833 ps | at most 84.0 mW | 80.22 mW | 65.90 mW at 1,000 ps | goal `power_mw` |
+| Standard-cell area, spares included | at most 9,000 um2 | 8,231.7 um2 | 7,974.7 um2 | goal `cell_area_um2` |
+| Cells inserted for hold | at most 1,500 | **2,343, a miss** | 867 | checks/hold_cells.py |
+| Scan | 8 chains balanced within one flop, memories idle in shift | 8 chains of 925 or 926 flops, flush passed | 924 or 925 | checks/scan_flush.py |
+| Spares | every row point within 25 um of a group | 22.3 um, 30 groups | 22.3 um | checks/spare_cells.py |
 | DRC, LVS | clean | clean | clean | `drc`, `lvs` |
 | Flow timing against sign-off | within 2 ps, SS setup and FF hold, both modes | 0.0 ps at every corner | 4.2 ps off at TT and FF | r3/timing_agreement.py |
 | Four-state reset simulation | no control output unknown | passed | passed | checks/reset_x_sim.py |
 
+The skew limit is judged without the constraints' 5% derates, as the tree's
+own spread. With them, as the timer's latency report takes it (early minimum
+against late maximum), the spread of Release 3.0 at SS is 83.3 ps, and the
+Liberty model of mode func gives 234.3 to 316.0 ps (81.7 ps).
+
 ## What is open
 
-signoff/pending holds one row:
+signoff/pending is empty: the spare-flop clock-pin slew of the development
+run is met, since spare flops far from a free-running leaf get leaves of
+their own.
 
-- `npd_r3:clocks:slew/*/TT`: six spare-flop clock pins on two leaves reach
-  68.7 ps of slew at TT against 60 ps. The route repair upsizes slow leaves
-  and splits only BUFx24 ones, and these BUFx12f leaves of spare flops spread
-  over about 85 um were left alone. A scripted clock-leaf repair on the routed
-  database is to come.
+Open for Release 3.0:
 
-Also open for Release 3.0:
-
+- Cells inserted for hold: 2,343 against at most 1,500 (1,052 in the
+  development run). The memories, now balanced with the registers, need 169
+  of them at their inputs, and the registers and spare flops spread 68.7 ps
+  at SS against 45.0 ps in the development run (64.4 ps without the spare
+  flops); 1,626 sit ahead of logic. The hold repair of the clock tree stage
+  placed 892 of its buffers. Not traced further, and not repaired.
+- With the derates, the clock spread over every sink at SS is 81.7 to 83.3 ps
+  (above), over the limit if the limit were read that way.
 - The release run of `make signoff` at five levels, with its record and
   pictures, and the planted checks of Release 3.0 under it.
 - The hand-off SDC views are still written from a session without
   parasitics, so their port delays count from the register that the bare tree
   puts nearest the mean (runs/r3_corner_session_trace.md). The effect on the
   Liberty views was not traced.
-- The array's stages were not cut. They closed with the recovery's 30 ps
-  margin and 75.9% RVT, and the plan's estimate of 1,500 added registers
-  was not needed, so Release 3.0 has 7,403 registers.
+- One mutant of the new ingress lines survives every bench run and is listed
+  (reset_window_late: the parser reset also in the cycle after the ingress
+  reset ends, when the slots are empty and no beat can arrive); its
+  equivalence was reasoned, not proven.
+- The setup ECO's hold guard (flow/setup_eco.tcl) has not been seen failing on
+  a planted input.
+- Releases 2.0 and 2.1 miss the skew limit over every sink by 2.4 ps at their
+  memory clock pins, and Releases 1.0 to 2.1 leave the last quarter of a
+  WEIGHT word unwritten when its last beat transfers at reset edge `a + 1`
+  (integration notes, Clock and Reset). They stay as released.
+- The array's stages were not cut. They closed with 77.8% RVT, and the plan's
+  estimate of 1,500 added registers was not needed, so Release 3.0 has 7,404
+  registers.
 - Carried over from earlier releases: the power figure rests on typical-only
-  memory views, two mutant survivors, no fences, no antenna rules, no ATPG
-  patterns and `make formal` not rerun.
+  memory views, two mutant survivors of the sign-off draw, no fences, no
+  antenna rules, no ATPG patterns and `make formal` not rerun.
 
 ## Building and testing
 
@@ -114,8 +139,10 @@ survive. For Release 3.0 it runs `signoff run signoff/npd_r3.toml --only
 lock,design,bench`, the flow through detailed placement with `signoff run
 --early` and the floorplan and scan check on that database, the check that the
 3.0 copy holds the 2.1 bench and cases unchanged (with a planted change that
-must fail it), the generated-case check of tests/cases/r3 and the 28 mutants
-of the new RTL lines with a planted copy that must survive.
+must fail it), the generated-case check of tests/cases/r3, the
+weight_reset_tail case set at 28 lanes, and the 31 mutants of the new RTL
+lines that must be killed, with a planted copy and the one listed survivor
+(reset_window_late) that must survive.
 
 `make signoff` rebuilds every level from a clean checkout and signs off all
 five: Release 1.0 (`signoff/npd.toml`) and its ECO, Release 1.1
@@ -127,18 +154,21 @@ five: Release 1.0 (`signoff/npd.toml`) and its ECO, Release 1.1
 checks, its planted checks and its run records. `RECORD=1` first writes each
 level's figures to runs/signoff.csv in a sign-off run of its own. It runs
 outside CI. The four levels of Release 2.1 took 3 h 42 min on fifteen CPUs;
-the Release 3.0 chain adds about 1 h 35 min of layout on eight CPUs
-(development build) and its sign-off runs. Every stage writes its database
+the Release 3.0 chain adds about 1 h 35 min of layout on eight CPUs with the
+machine to itself (development run), or about 2 h 20 min beside a Release 2.0
+layout (second run), and its sign-off runs, of which the second run's took 75
+minutes. Every stage writes its database
 under `build/` and reruns only when the content of its inputs changes.
 
 Release 3.0 targets: `make r3-src` (the patched copy in build/r3/src), `make
-r3-final` (GDS in build/r3), `make r3-views`, `make r3-signoff-run`, `make
+r3-cts` (the flow up to the clock tree), `make r3-final` (GDS in build/r3), `make r3-views`, `make r3-signoff-run`, `make
 r3-own-checks` (four-state reset simulation, scan flush, capture test, clock
 tree, Vt shares, hold cells, spare cells), `make r3-timing-agreement`, `make
 r3-planted`, `make r3-records`, `make r3-trial` (a trial placement projected
 to routing), `make r3-growth` (growth and clock offset on the Release 2.0
 database) and the verification targets `make r3-bench-equal`, `make
-r3-cases-check` and `make r3-mutants`.
+r3-cases-check`, `make r3-bench28` (the Release 3.0 sets generated for 28
+lanes) and `make r3-mutants`.
 
 Release 2.1 targets: `make eco2-src` (the patched copy in build/eco2/src),
 `make eco2` (the edit, route and finish stages and the GDS in build/eco2),
