@@ -211,3 +211,20 @@ r3-wait-for-r2:
 # mutants of the new lines
 .PHONY: ci-r3
 ci-r3: r3-function r3-early r3-floorplan-check r3-bench-equal r3-mutants r3-bench28 r3-cases-check
+
+# The setup ECO's hold check on a planted input: the recovered database
+# with a planted record of FF hold before the swaps of 20 ps and a floor of
+# 10 ps, so that its 8.7 ps reads as a fall below the floor and the verify
+# session must stop with FLW-0121.
+R3_ECO_PLANTED := $(R3)/eco_planted
+.PHONY: r3-eco-planted eco-planted-sessions
+r3-eco-planted: r3-final
+	rm -rf $(R3_ECO_PLANTED)
+	mkdir -p $(R3_ECO_PLANTED)/logs $(R3_ECO_PLANTED)/reports $(R3_ECO_PLANTED)/setup_eco
+	cp $(R3)/vt_recover.odb $(R3)/route_repair_after.spef $(R3_ECO_PLANTED)/
+	$(R3_MAKE) BUILD=$(R3_ECO_PLANTED) eco-planted-sessions
+
+eco-planted-sessions:
+	echo 20.0 > $(BUILD)/setup_eco/hold_before.txt
+	! SETUP_ECO_PHASE=verify VT_ECO_HOLD_FLOOR=10 $(OPENROAD) flow/setup_eco.tcl > $(BUILD)/logs/verify.log 2>&1
+	grep -h "FLW-0121" $(BUILD)/logs/verify.log

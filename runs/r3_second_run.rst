@@ -328,8 +328,17 @@ What failed or was not run
 - The first finish of this build failed sign-off's setup at SS by 1.8 ps
   (above); the setup ECO was added to the flow and the stage rerun from the
   Vt recovery on.
-- The setup ECO's hold guard and floor have not been seen failing on a
-  planted input.
-- The release run of ``make signoff`` at five levels, the planted checks of
-  Release 3.0 (``make r3-planted``) and the hand-off view checks under the
-  release bars were not made.
+- The release run of ``make signoff`` at five levels and the hand-off view
+  checks under the release bars were not made.
+
+Planted checks
+--------------
+
+``make r3-planted`` on this build: the spare-cell check caught all four
+planted faults (a group removed, an input left open, a flop clock cut, an
+unreadable database). ``make r3-eco-planted``: with a planted record of
+20 ps of FF hold before the swaps and a floor of 10 ps, the verify session of
+the setup ECO stopped with FLW-0121 at 8.7 ps. A first form of that target,
+which swapped 11,522 cells one flavor faster on every SS path under 150 ps
+with no hold guard, left FF hold at 8.7 ps, since no swapped cell lay on the
+worst hold path, and so showed nothing; it was replaced.

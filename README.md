@@ -91,7 +91,9 @@ Open for Release 3.0:
 - With the derates, the clock spread over every sink at SS is 81.7 to 83.3 ps
   (above), over the limit if the limit were read that way.
 - The release run of `make signoff` at five levels, with its record and
-  pictures, and the planted checks of Release 3.0 under it.
+  pictures. On the second run's build, `make r3-planted` (four planted spare
+  faults, each caught) and `make r3-eco-planted` (the setup ECO's FF hold
+  check stops on a planted fall below its floor) were run by hand.
 - The hand-off SDC views are still written from a session without
   parasitics, so their port delays count from the register that the bare tree
   puts nearest the mean (runs/r3_corner_session_trace.md). The effect on the
@@ -100,8 +102,6 @@ Open for Release 3.0:
   (reset_window_late: the parser reset also in the cycle after the ingress
   reset ends, when the slots are empty and no beat can arrive); its
   equivalence was reasoned, not proven.
-- The setup ECO's hold guard (flow/setup_eco.tcl) has not been seen failing on
-  a planted input.
 - Releases 2.0 and 2.1 miss the skew limit over every sink by 2.4 ps at their
   memory clock pins, and Releases 1.0 to 2.1 leave the last quarter of a
   WEIGHT word unwritten when its last beat transfers at reset edge `a + 1`
@@ -157,18 +157,19 @@ outside CI. The four levels of Release 2.1 took 3 h 42 min on fifteen CPUs;
 the Release 3.0 chain adds about 1 h 35 min of layout on eight CPUs with the
 machine to itself (development run), or about 2 h 20 min beside a Release 2.0
 layout (second run), and its sign-off runs, of which the second run's took 75
-minutes. Every stage writes its database
-under `build/` and reruns only when the content of its inputs changes.
+minutes. Every stage writes its database under `build/` and reruns only when
+the content of its inputs changes.
 
 Release 3.0 targets: `make r3-src` (the patched copy in build/r3/src), `make
-r3-cts` (the flow up to the clock tree), `make r3-final` (GDS in build/r3), `make r3-views`, `make r3-signoff-run`, `make
-r3-own-checks` (four-state reset simulation, scan flush, capture test, clock
-tree, Vt shares, hold cells, spare cells), `make r3-timing-agreement`, `make
-r3-planted`, `make r3-records`, `make r3-trial` (a trial placement projected
-to routing), `make r3-growth` (growth and clock offset on the Release 2.0
-database) and the verification targets `make r3-bench-equal`, `make
-r3-cases-check`, `make r3-bench28` (the Release 3.0 sets generated for 28
-lanes) and `make r3-mutants`.
+r3-cts` (the flow up to the clock tree), `make r3-final` (GDS in build/r3),
+`make r3-views`, `make r3-signoff-run`, `make r3-own-checks` (four-state reset
+simulation, scan flush, capture test, clock tree, Vt shares, hold cells, spare
+cells), `make r3-timing-agreement`, `make r3-planted`, `make r3-eco-planted`,
+`make r3-records`, `make r3-trial` (a trial placement projected to routing),
+`make r3-growth` (growth and clock offset on the Release 2.0 database) and the
+verification targets `make r3-bench-equal`, `make r3-cases-check`, `make
+r3-bench28` (the Release 3.0 sets generated for 28 lanes) and `make
+r3-mutants`.
 
 Release 2.1 targets: `make eco2-src` (the patched copy in build/eco2/src),
 `make eco2` (the edit, route and finish stages and the GDS in build/eco2),
