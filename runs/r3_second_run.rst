@@ -174,8 +174,38 @@ endpoints under the 5 ps margin at FF), at global route (205) and in the
 route repair (16), by the repair's own counts; each of its buffers can be a
 chain of cells, and the check counts cells. The development run had 1,052.
 Its memories stood outside the balance, about 75 ps early, and its registers
-spread 45.0 ps at SS where these spread 68.7 ps. Which of the two, or the
-spare-flop leaves, accounts for the rest was not traced.
+spread 45.0 ps at SS where these spread 68.7 ps.
+
+One clock tree stage was run again by hand from this build's placed database,
+in a scratch folder, with the memories outside the balance as in Releases 2.0
+and 2.1 (``CTS_MACRO_UNBALANCED=1``, no lead) and every other setting equal;
+its chain record was the one that this build's tree stage had written. The
+clock tree check with estimated parasitics at SS, against this build's own
+tree stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Tree stage
+     - Memories (ps)
+     - Registers and spare flops (ps)
+     - Skew, every sink
+     - Hold buffers of the stage
+   * - memories balanced 20 ps ahead (this build)
+     - 287.2 to 300.1
+     - 290.1 to 353.6
+     - 66.5 ps
+     - 889 and 3
+   * - memories outside the balance (by hand)
+     - 233.3 to 259.1
+     - 290.1 to 337.8
+     - 104.5 ps
+     - 479 and 3
+
+Balancing the memories thus costs about 410 hold buffers at the tree stage
+alone, and the later stages add to them. A lead between the two, which might
+meet both the skew limit and the hold-cell target, was not tried.
 
 Sign-off
 --------

@@ -87,7 +87,10 @@ Open for Release 3.0:
   of them at their inputs, and the registers and spare flops spread 68.7 ps
   at SS against 45.0 ps in the development run (64.4 ps without the spare
   flops); 1,626 sit ahead of logic. The hold repair of the clock tree stage
-  placed 892 of its buffers. Not traced further, and not repaired.
+  placed 892 of its buffers; the same stage run again by hand with the
+  memories outside the balance placed 482, but its skew over every sink was
+  104.5 ps (runs/r3_second_run.rst). A memory lead between the two was not
+  tried, and the count was not repaired.
 - With the derates, the clock spread over every sink at SS is 81.7 to 83.3 ps
   (above), over the limit if the limit were read that way.
 - The release run of `make signoff` at five levels, with its record and
