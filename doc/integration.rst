@@ -138,8 +138,9 @@ and 31.6 ps at FF; sign-off's mean arrival at the registers, 268.7 ps at SS
 and 180.1 ps at FF. Over every sink the skew is 82.4 ps at SS, memories at
 212.6 to 235.8 ps against registers at 255.7 to 295.0 ps, and 60.7 ps at FF
 (clock tree check on a rebuild of Release 2.0 that gives the same insertion
-and register skew). Releases 2.0 and 2.1 therefore miss the skew limit of
-80 ps at SS by 2.4 ps at their memory clock pins.
+and register skew). Release 2.0 therefore misses the skew limit of 80 ps at
+SS by 2.4 ps at its memory clock pins. Release 2.1 keeps the tree of 2.0 and
+was not measured again.
 
 Release 3.0 balances the memories too, 20 ps ahead of the latest register
 subtree (Clocking, in the specification), and gives spare flops far from a

@@ -105,8 +105,9 @@ Open for Release 3.0:
   (reset_window_late: the parser reset also in the cycle after the ingress
   reset ends, when the slots are empty and no beat can arrive); its
   equivalence was reasoned, not proven.
-- Releases 2.0 and 2.1 miss the skew limit over every sink by 2.4 ps at their
-  memory clock pins, and Releases 1.0 to 2.1 leave the last quarter of a
+- Release 2.0 misses the skew limit over every sink by 2.4 ps at its memory
+  clock pins (measured on a rebuild of 2.0; Release 2.1 keeps 2.0's tree and
+  was not measured), and Releases 1.0 to 2.1 leave the last quarter of a
   WEIGHT word unwritten when its last beat transfers at reset edge `a + 1`
   (integration notes, Clock and Reset). They stay as released.
 - The array's stages were not cut. They closed with 77.8% RVT, and the plan's
