@@ -503,7 +503,15 @@ delay. Its structure is as follows.
   is placed beside the root of its subtree.
 - After legalization the arrivals are estimated, and every leaf subtree that is
   early by 22 ps or more gets LVT delay buffers in front of it, without passing
-  the latest sink.
+  the latest sink (Releases 1.0 to 2.1).
+- Release 3.0 times the balance on a global route of the whole block rather
+  than on the placement estimate, which misjudged the long branch nets by a
+  different amount on each branch. A subtree early by more than 3 ps gets the
+  delay buffers (BUFx12f in SLVT, LVT or RVT, about 20, 24 and 30 ps at SS)
+  that come nearest to its lack, and one that stays early or late has the
+  flavor of its first delay buffer changed a step, pass by pass, so that each
+  subtree ends within 3 ps of the goal on the routed estimate where possible.
+  Its hold repair starts at the global route stage, on routed wires.
 
 The clock pins of the eight macros are disconnected before the tree is built
 and joined afterwards, each through a buffer of its own, to the free-running
@@ -518,14 +526,16 @@ depends on the release:
   mean arrival at SS and their 50 ps of input hold needs no buffers. Over every
   sink this exceeds the skew limit (integration notes, Clock).
 - Release 3.0: at a tap two levels above that net, inside the balance, whose
-  goal for a macro is 20 ps ahead of the latest register subtree rather than
-  at it. The macros then arrive with the earliest registers, which leaves
-  their inputs some hold time and keeps every sink within the skew limit.
+  goal for a macro is 45 ps ahead of the latest register subtree rather than
+  at it. The macros then arrive ahead of the earliest registers, which leaves
+  their 50 ps of input hold few buffers and keeps every sink within the skew
+  limit.
 
 Spare flops join the nearest free-running leaf. In Release 3.0 the spare
 flops more than 30 um from every such leaf are gathered, within 30 um of each
 other, on spare-flop leaves of their own, each driven from the nearest net
-above the free-running leaves.
+two levels above the free-running leaves: driven from one level above, the
+long wires of those leaves made their flops the latest sinks of the tree.
 
 The skew limit in the table below covers every sink of ``clk_core``: register
 clock pins, spare flops and the eight macro clock pins.

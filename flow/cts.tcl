@@ -451,48 +451,169 @@ dict for {name unit} $units {
   }
 }
 
-# Every unit whose latest sink is early by a delay step or more gets delay
-# buffers in front of it. The step is taken on the long side of the
-# buffer's delay, so that no unit passes the latest one.
-set ::clock_tree_built 1
-read_mode_constraints func
-set_clocked_parasitics
-set target ""
-set delay_buffers 0
-set balance_lines {}
-for {set pass 0} {$pass < 4} {incr pass} {
-  estimate_parasitics -placement
+# The arrivals that the balance reads. With CTS_BALANCE_ROUTED the clock
+# and signal nets are routed globally and timed on those routes, which
+# follow the detailed routes closely; the placement estimate misjudges the
+# long branch nets by up to some tens of ps at SS, a different amount on
+# each branch, and the routed tree keeps that skew.
+set balance_routed [expr {[info exists ::env(CTS_BALANCE_ROUTED)] && $::env(CTS_BALANCE_ROUTED)}]
+if {$balance_routed} {
+  set_routing_layers -signal $::env(ROUTING_SIGNAL_LAYERS) -clock $::env(ROUTING_CLOCK_LAYERS)
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+proc balance_arrivals {pass} {
+  if {$::balance_routed} {
+    if {$pass == 0} {
+      global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
+    } else {
+      global_route -end_incremental
+    }
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
   set latest {}
-  dict for {name unit} $units {
+  dict for {name unit} $::units {
     set arrivals [lmap iterm [lindex $unit 1] {
       get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
     }]
     dict set latest $name [tcl::mathfunc::max {*}$arrivals]
   }
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}[dict values $latest]]
+  if {$::balance_routed} {
+    global_route -start_incremental
   }
-  set added 0
-  dict for {name arrival} $latest {
-    set goal [expr {[dict exists $macro_units $name] ? $target - $macro_lead : $target}]
-    set count [expr {int(floor(($goal - $arrival) / $::env(CTS_DELAY_STEP)))}]
-    for {set step 0} {$step < $count} {incr step} {
-      lassign [dict get $units $name] top sinks
-      set driver_net [[lindex $top 0] getNet]
-      set top [drive_points [list $top] $::env(CTS_DELAY_BUFFER)]
-      [lindex $top 0] connect $driver_net
-      dict set units $name [list $top $sinks]
-      incr added
+  return $latest
+}
+
+proc add_delay_buffer {name master} {
+  lassign [dict get $::units $name] top sinks
+  set driver_net [[lindex $top 0] getNet]
+  set top [drive_points [list $top] $master]
+  [lindex $top 0] connect $driver_net
+  dict set ::units $name [list $top $sinks]
+  dict set ::delay_insts [[lindex $top 0] getInst] 1
+}
+
+set ::clock_tree_built 1
+read_mode_constraints func
+set_clocked_parasitics
+set target ""
+set delay_buffers 0
+set delay_swaps 0
+set delay_insts {}
+set balance_lines {}
+if {[info exists ::env(CTS_DELAY_FLAVORS)] && $::env(CTS_DELAY_FLAVORS) ne ""} {
+  # Fine balance. CTS_DELAY_FLAVORS lists the flavors of the delay buffer
+  # with their delays at SS, fastest first. A unit early by more than the
+  # tolerance gets the buffers whose delays come nearest to its lack; a
+  # unit late or early by more than the tolerance has the flavor of its
+  # first delay buffer changed one step. The goal is the latest unit of
+  # the first pass, so a unit can end up to the tolerance past it.
+  set base [regsub {_ASAP7_75t_[A-Z]+$} $::env(CTS_DELAY_BUFFER) {}]
+  set flavors {}
+  foreach {flavor delay} $::env(CTS_DELAY_FLAVORS) {
+    lappend flavors [list ${base}_ASAP7_75t_$flavor $delay]
+  }
+  set tolerance $::env(CTS_DELAY_TOLERANCE)
+  for {set pass 0} {$pass < $::env(CTS_BALANCE_PASSES)} {incr pass} {
+    set latest [balance_arrivals $pass]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $latest]]
+    }
+    set added 0
+    set swapped 0
+    set worst 0.0
+    dict for {name arrival} $latest {
+      set goal [expr {[dict exists $macro_units $name] ? $target - $macro_lead : $target}]
+      set lack [expr {$goal - $arrival}]
+      set worst [expr {max($worst, abs($lack))}]
+      if {abs($lack) <= $tolerance} {
+        continue
+      }
+      set top_inst [[lindex [dict get $units $name] 0 0] getInst]
+      set index -1
+      if {[dict exists $delay_insts $top_inst]} {
+        set index [lsearch -exact -index 0 $flavors [[$top_inst getMaster] getName]]
+      }
+      # a step of flavor, where that comes nearer than a new buffer
+      set add_miss [expr {abs($lack)}]
+      if {$lack > 0} {
+        foreach flavor $flavors {
+          set add_miss [expr {min($add_miss, abs($lack - [lindex $flavor 1]))}]
+        }
+      }
+      set step_index [expr {$lack > 0 ? $index + 1 : $index - 1}]
+      if {$index >= 0 && $step_index >= 0 && $step_index < [llength $flavors]} {
+        set change [expr {[lindex $flavors $step_index 1] - [lindex $flavors $index 1]}]
+        set swap_miss [expr {abs($lack - $change)}]
+        if {$swap_miss < abs($lack) && $swap_miss <= $add_miss} {
+          $top_inst swapMaster [[ord::get_db] findMaster [lindex $flavors $step_index 0]]
+          incr swapped
+          continue
+        }
+      }
+      while {$lack > $tolerance} {
+        set best ""
+        foreach flavor $flavors {
+          lassign $flavor master delay
+          if {$best eq "" || abs($lack - $delay) < abs($lack - [lindex $best 1])} {
+            set best $flavor
+          }
+        }
+        if {abs($lack - [lindex $best 1]) >= abs($lack)} {
+          break
+        }
+        add_delay_buffer $name [lindex $best 0]
+        set lack [expr {$lack - [lindex $best 1]}]
+        incr added
+      }
+    }
+    lappend balance_lines [format "balance pass %d: %d units, goal %.1f ps, worst miss %.1f ps, %d delay buffers, %d flavor changes" \
+      $pass [dict size $units] $target $worst $added $swapped]
+    incr delay_buffers $added
+    incr delay_swaps $swapped
+    if {$added == 0 && $swapped == 0} {
+      break
     }
   }
-  lappend balance_lines [format "balance pass %d: %d units, latest sink %.1f ps, %d delay buffers" \
-    $pass [dict size $units] $target $added]
-  incr delay_buffers $added
-  if {$added == 0} {
-    break
+  if {$balance_routed} {
+    global_route -end_incremental
+  }
+} else {
+  # Every unit whose latest sink is early by a delay step or more gets delay
+  # buffers in front of it. The step is taken on the long side of the
+  # buffer's delay, so that no unit passes the latest one.
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set latest [balance_arrivals $pass]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $latest]]
+    }
+    set added 0
+    dict for {name arrival} $latest {
+      set goal [expr {[dict exists $macro_units $name] ? $target - $macro_lead : $target}]
+      set count [expr {int(floor(($goal - $arrival) / $::env(CTS_DELAY_STEP)))}]
+      for {set step 0} {$step < $count} {incr step} {
+        add_delay_buffer $name $::env(CTS_DELAY_BUFFER)
+        incr added
+      }
+    }
+    lappend balance_lines [format "balance pass %d: %d units, latest sink %.1f ps, %d delay buffers" \
+      $pass [dict size $units] $target $added]
+    incr delay_buffers $added
+    if {$added == 0} {
+      break
+    }
+  }
+  if {$balance_routed} {
+    global_route -end_incremental
   }
 }
 lappend balance_lines [format "%-28s %d" "clock tree buffers" $buffer_index]
+if {$delay_swaps > 0} {
+  lappend balance_lines [format "%-28s %d" "delay buffer flavor changes" $delay_swaps]
+}
 
 detailed_placement
 
@@ -542,10 +663,21 @@ foreach iterm $spare_clocks {
 set spare_leaves 0
 if {[info exists ::env(CTS_SPARE_REACH)] && $::env(CTS_SPARE_REACH) > 0 && [llength $spare_clocks] > 0} {
   set reach [dbu $::env(CTS_SPARE_REACH)]
+  # CTS_SPARE_LEVELS above the free leaves: a spare-flop leaf with a long
+  # wire to its flops is slower than a free leaf, and a level higher makes
+  # up for it.
+  set spare_levels [expr {[info exists ::env(CTS_SPARE_LEVELS)] ? $::env(CTS_SPARE_LEVELS) : 1}]
   set parents {}
   foreach leaf $leaf_nets {
     set input_net [[[[lindex $leaf 0] getFirstOutput] getInst] findITerm A]
     set input_net [$input_net getNet]
+    for {set level 1} {$level < $spare_levels} {incr level} {
+      set driver [$input_net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input_net [[[$driver getInst] findITerm A] getNet]
+    }
     if {![dict exists $parents [$input_net getName]] && [$input_net getFirstOutput] ne "NULL"} {
       dict set parents [$input_net getName] [list $input_net {*}[center [[$input_net getFirstOutput] getInst]]]
     }
@@ -638,8 +770,14 @@ estimate_parasitics -placement
 # scan inputs get their hold fixed along with the functional ones.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
-repair_shift_hold $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
+# With CTS_HOLD_REPAIR = 0 hold is left to the global route stage, which
+# times it on routed wires: a tree balanced on routed wires looks skewed to
+# the placement estimate, and a repair on that estimate adds buffers for
+# skew that the routed tree does not have.
+if {![info exists ::env(CTS_HOLD_REPAIR)] || $::env(CTS_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
+  repair_shift_hold $::env(CTS_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
+}
 
 detailed_placement
 mirror_cells

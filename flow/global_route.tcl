@@ -24,8 +24,12 @@ unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
-repair_shift_hold $::env(GRT_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
+# With GRT_HOLD_REPAIR = 0 hold is left to the route repair, which times it
+# on the extraction of the detailed route.
+if {![info exists ::env(GRT_HOLD_REPAIR)] || $::env(GRT_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
+  repair_shift_hold $::env(GRT_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_incremental_congestion.rpt
 read_mode_constraints func

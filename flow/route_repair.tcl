@@ -147,8 +147,19 @@ dict for {name leaf} $leaves {
 lappend lines [format "%-28s %d" "clock leaves split" $index]
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION) {*}$repair_options
+
+# With ECO_HOLD_FREE the hold repair may use cells that the don't-use list
+# bars elsewhere. A delay cell gives about twice the hold delay of a BUFx2
+# at FF, so a repair on extracted wires takes fewer cells.
+set hold_free [expr {[info exists ::env(ECO_HOLD_FREE)] ? $::env(ECO_HOLD_FREE) : ""}]
+if {$hold_free ne ""} {
+  unset_dont_use $hold_free
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION) {*}$repair_options
 repair_shift_hold $::env(ECO_HOLD_MARGIN) -max_utilization $::env(CTS_MAX_UTILIZATION) {*}$repair_options
+if {$hold_free ne ""} {
+  set_dont_use $hold_free
+}
 detailed_placement
 set violations [check_placement -verbose -report_file_name $build/reports/route_repair_violations.txt]
 if {$violations > 0} {

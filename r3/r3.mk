@@ -15,10 +15,19 @@ R3_CONSTRAINTS = $$(sort $$(wildcard $(R3_SRC)/constraints/*.sdc $(R3_SRC)/const
 R3_PERIOD_PS = 833
 # The memories stay on taps two levels above the leaves but join the
 # balance, this many ps ahead of the registers, so that the skew limit
-# holds over every sink and their inputs keep some hold time.
-R3_MACRO_LEAD = 20
-# spare flops further than this from a free leaf, in um, get leaves of their own
+# holds over every sink and their 50 ps of input hold takes few buffers.
+R3_MACRO_LEAD = 45
+# The balance times the tree on global routes and reaches its goal within
+# the tolerance, in ps, with delay buffers of three flavors (their delays at
+# SS, in ps, fastest first); hold is repaired from the global route stage
+# on, on routed wires.
+R3_BALANCE = CTS_BALANCE_ROUTED=1 CTS_DELAY_FLAVORS='SL 20 L 24 R 30' CTS_DELAY_TOLERANCE=3 CTS_BALANCE_PASSES=6 CTS_HOLD_REPAIR=0
+# the route repair's hold repair may use the kit's delay cells in LVT
+R3_HOLD_FREE = HB*_ASAP7_75t_L
+# spare flops further than this from a free leaf, in um, get leaves of their own,
+# driven from this many levels above the free leaves
 R3_SPARE_REACH = 30
+R3_SPARE_LEVELS = 2
 # The setup ECO after the recovery (flow/setup_eco.tcl) swaps cells one
 # flavor faster on every path under this margin at SS, in ps, but no cell
 # whose hold slack at FF is under the guard, and fails if hold at FF falls
@@ -33,8 +42,9 @@ R3_SETTINGS = BUILD=$(R3) NETLIST=$(R3_NETLIST) \
   SDC_FUNC=$(R3_SDC_FUNC) SDC_SHIFT=$(R3_SDC_SHIFT) \
   CONSTRAINTS='$(R3_CONSTRAINTS)' SHIFT_GATE_CASE=0 LIB_FIRST_CORNER=FF \
   CTS_SCAN_RESTITCH=1 CTS_SHIFT_REPAIR=1 CTS_MACRO_LEVELS=$(R2_MACRO_LEVELS) CTS_MACRO_UNBALANCED=0 CTS_MACRO_LEAD=$(R3_MACRO_LEAD) CTS_LEAF_SIZES='$(R2_LEAF_SIZES)' \
-  SPARE_PITCH=$(R2_SPARE_PITCH) CTS_SPARE_REACH=$(R3_SPARE_REACH) \
-  CTS_HOLD_MARGIN=$(R2_CTS_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R2_GRT_HOLD_MARGIN) ECO_HOLD_MARGIN=$(R2_ECO_HOLD_MARGIN) \
+  $(R3_BALANCE) \
+  SPARE_PITCH=$(R2_SPARE_PITCH) CTS_SPARE_REACH=$(R3_SPARE_REACH) CTS_SPARE_LEVELS=$(R3_SPARE_LEVELS) \
+  CTS_HOLD_MARGIN=$(R2_CTS_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R2_GRT_HOLD_MARGIN) ECO_HOLD_MARGIN=$(R2_ECO_HOLD_MARGIN) ECO_HOLD_FREE='$(R3_HOLD_FREE)' \
   VT_RETIME_SUMMARY=1 REPORT_CORNER_SESSIONS=1 \
   VT_SETUP_ECO=1 VT_ECO_SETUP_MARGIN=$(R3_ECO_SETUP_MARGIN) VT_ECO_HOLD_GUARD=$(R3_ECO_HOLD_GUARD) VT_ECO_HOLD_FLOOR=$(R3_ECO_HOLD_FLOOR) \
   RECORDS_RUN=build/signoff/npd_r3 RECORDS_DATABASE=$(R3)/final.odb RECORDS_REGISTERS=$(R3)/synth/registers.txt \
