@@ -21,7 +21,8 @@ set eco_dir $build/setup_eco
 file mkdir $eco_dir
 
 # cells that may change flavor: logic off the clock network, no flop, no
-# hold buffer, no tie cell
+# tie cell. A hold cell may change too, under the same hold guard as the
+# rest, since one that sits on a setup path can have hold to spare.
 proc clock_cells {} {
   set cells {}
   set nets [list [[[ord::get_db_block] findBTerm clk_core] getNet]]
@@ -54,7 +55,7 @@ proc swappable {inst clocks} {
   if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $clocks [$inst getName]]} {
     return 0
   }
-  if {[regexp {^(TAPCELL|FILLER|DECAP|SDF|DFF|ICG|TIE)} $master] || [string match hold* [$inst getName]]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP|SDF|DFF|ICG|TIE)} $master]} {
     return 0
   }
   return [regexp {_ASAP7_75t_(L|R)$} $master]

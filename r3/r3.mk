@@ -19,10 +19,10 @@ R3_PERIOD_PS = 833
 R3_MACRO_LEAD = 45
 # The balance times the tree on global routes and reaches its goal within
 # the tolerance, in ps, with delay buffers of three flavors (their delays at
-# SS, in ps, fastest first); hold is repaired from the global route stage
-# on, on routed wires.
-R3_BALANCE = CTS_BALANCE_ROUTED=1 CTS_DELAY_FLAVORS='SL 20 L 24 R 30' CTS_DELAY_TOLERANCE=3 CTS_BALANCE_PASSES=6 CTS_HOLD_REPAIR=0
-# the route repair's hold repair may use the kit's delay cells in LVT
+# SS, in ps, fastest first).
+R3_BALANCE = CTS_BALANCE_ROUTED=1 CTS_DELAY_FLAVORS='SL 20 L 24 R 30' CTS_DELAY_TOLERANCE=3 CTS_BALANCE_PASSES=6 CTS_HOLD_REPAIR=0 GRT_HOLD_REPAIR=0
+# Hold is repaired once, in the route repair, on the extraction of the
+# detailed route, where the kit's delay cells in LVT may be used.
 R3_HOLD_FREE = HB*_ASAP7_75t_L
 # spare flops further than this from a free leaf, in um, get leaves of their own,
 # driven from this many levels above the free leaves
