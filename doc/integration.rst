@@ -142,10 +142,10 @@ and register skew). Release 2.0 therefore misses the skew limit of 80 ps at
 SS by 2.4 ps at its memory clock pins. Release 2.1 keeps the tree of 2.0 and
 was not measured again.
 
-Release 3.0 balances the memories too, 20 ps ahead of the latest register
-subtree (Clocking, in the specification), and gives spare flops far from a
-free-running leaf leaves of their own. Its figures are under Release 3.0
-below.
+Release 3.0 balances the memories too, 45 ps ahead of the latest register
+subtree, on a global route of the block (Clocking, in the specification),
+and gives spare flops far from a free-running leaf leaves of their own. Its
+figures are under Release 3.0 below.
 
 The model latency is a scalar for an ideal edge at the pin. The final timing
 report keeps the BUFx4_ASAP7_75t_R that the constraints place in front of
@@ -869,8 +869,8 @@ Release 3.0
 Release 3.0 runs ``clk_core`` at 833 ps (1.2 GHz) in mode func and keeps the
 ports, pin order, outline, macros, power grid layers, scan ports, register
 map and reset rules of Release 2.1, so it drops into the Release 2.1 place in
-the chip floorplan. The figures below come from its second run
-(runs/r3_second_run.rst) and are not yet those of a release run.
+the chip floorplan. The figures below come from its third run
+(runs/r3_third_run.rst) and are not yet those of a release run.
 
 .. list-table::
    :header-rows: 1
@@ -891,25 +891,25 @@ the chip floorplan. The figures below come from its second run
      - 751 cycles, 625.6 ns
    * - power at TT, sustained workload
      - 65.90 mW
-     - 80.22 mW (estimate, typical-only memory views)
+     - 80.39 mW (estimate, typical-only memory views)
    * - Vt mix
      - SLVT 1.2%, LVT 14.8%, RVT 84.1%
-     - SLVT 1.1%, LVT 21.1%, RVT 77.8%
+     - SLVT 1.3%, LVT 20.6%, RVT 78.1%
    * - clock insertion at SS, over every sink
      - 295.0 ps
-     - 326.5 ps
+     - 308.3 ps
    * - clock skew at SS over every sink: registers, spare flops and the
        eight memory clock pins, without derates
      - 82.4 ps (memories 212.6 to 235.8 ps, registers and spare flops 255.7
        to 295.0 ps)
-     - 70.6 ps (memories 255.9 to 272.0 ps, registers and spare flops 257.8
-       to 326.5 ps)
+     - 62.7 ps (memories 245.6 to 260.8 ps, registers and spare flops 267.1
+       to 308.3 ps)
    * - clock skew at SS over the registers and spare flops alone
      - 39.2 ps
-     - 68.7 ps
+     - 41.2 ps
    * - cells inserted for hold
      - 867
-     - 2,343 (169 at memory inputs)
+     - 951 (HB4xp67 delay cells)
 
 The SDC of Release 3.0 differs from that of Release 2.1 in the period of
 ``clk_core`` alone. The port delays keep their absolute values (400 ps in,
@@ -944,8 +944,9 @@ Open weaknesses
   constraints.
 - Releases 1.0 and 1.1 hold 8,388 BUFx2 hold buffers (13.6% of the cells),
   and 6,937 of them lead to a scan flop's SI pin. Release 2.0 holds 867, 215
-  of them ahead of an SI pin. The HB delay cells of the kit stay barred by the
-  don't-use list of the flow, so hold repair uses BUFx2 buffers.
+  of them ahead of an SI pin. Up to Release 2.1 the HB delay cells of the kit
+  stay barred by the don't-use list of the flow, so hold repair uses BUFx2
+  buffers.
 - Releases 1.0 and 1.1 have no spare cells, so a later change to them cannot
   be made in metal alone. In Release 2.0 the spare flops hang on leaves of
   the ungated tree up to 84 um away, so a change that uses one must check that
@@ -956,9 +957,9 @@ Open weaknesses
   chip DRC and LVS treat them as black boxes and their timing, power and IR
   figures are estimates.
 - In Release 3.0 every spare flop lies within 28.1 um of its leaf buffer, 22
-  of them on six spare-flop leaves of their own, which are among the latest
-  sinks of the tree (up to 326.5 ps at SS). A change that uses one may take
-  its clock from that leaf as it stands.
-- Release 3.0 holds 2,343 hold cells, over its target of 1,500: the memories
-  join the balance and their inputs take 169, and the tree spreads wider
-  than in the development run.
+  of them on six spare-flop leaves of their own, and the spare flops arrive
+  within the registers' range (274.2 to 303.6 ps at SS). A change that uses
+  one may take its clock from that leaf as it stands.
+- Release 3.0 repairs hold once, in the route repair, with HB4xp67 delay
+  cells (951). A metal-only change that moves a path's timing must time hold
+  again at FF, where the final margin is +7.2 ps.

@@ -511,7 +511,8 @@ delay. Its structure is as follows.
   that come nearest to its lack, and one that stays early or late has the
   flavor of its first delay buffer changed a step, pass by pass, so that each
   subtree ends within 3 ps of the goal on the routed estimate where possible.
-  Its hold repair starts at the global route stage, on routed wires.
+  Release 3.0 repairs hold once, in the route repair on the extraction of the
+  detailed route, with the kit's HB delay cells allowed there.
 
 The clock pins of the eight macros are disconnected before the tree is built
 and joined afterwards, each through a buffer of its own, to the free-running

@@ -258,3 +258,53 @@ reached (taps included after the floorplan).
      - 0
      - 8,231.7
      - r3_second_run
+   * - Release 3.0 third run, attempt 1 (memories 45 ps ahead)
+     - before ``82d7f05``
+     - global route
+     - +9.3 ps
+     - 0
+     - -4.4 ps (FF)
+     - 0
+     - n/a
+     - 8,116.3
+     - r3_third_run
+   * - Release 3.0 third run, attempt 2 (balance on a global route)
+     - before ``82d7f05``
+     - route repair
+     - +17.5 ps
+     - 0
+     - +1.9 ps (FF)
+     - 0
+     - 0
+     - 8,182.3
+     - r3_third_run
+   * - Release 3.0 third run, attempt 3 (spare-flop leaves two levels up)
+     - before ``82d7f05``
+     - route repair
+     - +1.7 ps
+     - 0
+     - +9.2 ps (FF)
+     - 0
+     - 0
+     - 8,187.1
+     - r3_third_run
+   * - Release 3.0 third run, attempt 4 (delay cells in the route repair)
+     - before ``82d7f05``
+     - route, setup ECO and finish, sign-off without the release bars (PASS; own check of hold cells fails, 1,544 of 1,500)
+     - +21.8 ps (shift +491.6 ps)
+     - 0
+     - +9.1 ps (FF)
+     - 0
+     - 0
+     - 8,202.4
+     - r3_third_run
+   * - Release 3.0 third run
+     - ``82d7f05``
+     - route, setup ECO and finish, sign-off without the release bars (PASS)
+     - +14.1 ps (shift +417.2 ps)
+     - 0
+     - +7.2 ps (FF)
+     - 0
+     - 0
+     - 8,167.0
+     - r3_third_run

@@ -52,15 +52,15 @@ npd_r2,synth_cells,54238
 npd_r2,timed_endpoints,39659
 npd_r2,wire_length_um,422499
 npd_r3,bench_round_cycles,751
-npd_r3,cell_area_um2,8231.71
+npd_r3,cell_area_um2,8166.97
 npd_r3,core_area_um2,27425
 npd_r3,die_area_um2,28904.4
 npd_r3,excepted_endpoints,0
 npd_r3,exceptions,1
-npd_r3,hold_slack_ns,0.008739
+npd_r3,hold_slack_ns,0.00719
 npd_r3,period_ns,0.833
-npd_r3,power_mw,80.2196
-npd_r3,setup_slack_ns,0.019777
+npd_r3,power_mw,80.3915
+npd_r3,setup_slack_ns,0.014069
 npd_r3,synth_cells,55016
 npd_r3,timed_endpoints,39723
-npd_r3,wire_length_um,427865
+npd_r3,wire_length_um,426559

@@ -9,11 +9,11 @@ residual syndromes (64-bit stream) and the corrections (32-bit stream). It is
 implemented flat on ASAP7 in the slow corner, at 1.0 GHz (Releases 1.0 to 2.1)
 and at 1.2 GHz (Release 3.0).
 
-<img src="runs/r3_second_run_placement.png" width="520" alt="Release 3.0 placement by unit">
+<img src="runs/r3_third_run_placement.png" width="520" alt="Release 3.0 placement by unit">
 
-The Release 3.0 build of the second run by unit, with the 30 spare groups
-(red), the hold buffers and the clock tree, drawn by flow/placement_image.py
-from its final database. Its routed layout is runs/routed_r3_second_run.png.
+The Release 3.0 build of the third run by unit, with the 30 spare groups
+(red), the hold cells and the clock tree, drawn by flow/placement_image.py
+from its final database. Its routed layout is runs/routed_r3_third_run.png.
 
 **Release 3.0** is a 1.2 GHz grade of Release 2.1 (``clk_core`` at 833 ps at
 SS), a drop-in on the same outline, pins and pin order. Its sources are the
@@ -40,29 +40,30 @@ them off together.
 
 ## Targets and results of Release 3.0
 
-The Release 3.0 figures come from the second run of Release 3.0, a layout of
-the sources and flow of commit `e8fad69` in an empty build folder
-(runs/r3_second_run.rst): `make r3-cts` and `make r3-final` with
-`NUM_THREADS=8`, then `signoff run signoff/npd_r3.toml --record` and the
-project's own scripts on its final database. That sign-off run gave SIGNOFF
-PASS (30 checks passed; antenna, rebuilt, levels and record not applicable).
-The release run of `make signoff` at five levels has not been made. The Release 2.1 figures are those of its release run
-(runs/release_2.1.md).
+The Release 3.0 figures come from the third run of Release 3.0, a layout of
+the sources of the second run with the flow and settings of commit `82d7f05`
+(runs/r3_third_run.rst): its placed database is the second run's, and its
+clock tree, routing, repair, Vt recovery and finish were run on seven or
+eight CPUs, then `signoff run signoff/npd_r3.toml --record` and the project's
+own scripts on its final database. That sign-off run gave SIGNOFF PASS (30
+checks passed; antenna, rebuilt, levels and record not applicable). The
+release run of `make signoff` at five levels has not been made. The Release
+2.1 figures are those of its release run (runs/release_2.1.md).
 
 | Target | Limit of 3.0 | Release 3.0 | Release 2.1 | Source |
 |---|---|---|---|---|
-| `clk_core`, func, at SS | 833 ps, setup and hold met in func and shift at SS, TT and FF | met: setup +19.8 ps (SS), hold +8.7 ps (FF), shift setup +419.7 ps | 1,000 ps: +30.5, +11.6, +502.7 ps | `slack` |
+| `clk_core`, func, at SS | 833 ps, setup and hold met in func and shift at SS, TT and FF | met: setup +14.1 ps (SS), hold +7.2 ps (FF), shift setup +417.2 ps | 1,000 ps: +30.5, +11.6, +502.7 ps | `slack` |
 | Footprint | outline, pins and pin order of 2.0/2.1 | unchanged | | `frozen` |
 | Round time, sustained workload | at most 780 cycles (650 ns) | 751 cycles (625.6 ns) | 751 cycles | bench run `test=workload` |
-| Vt mix, final | SLVT at most 28%, RVT at least 35% | SLVT 1.1%, LVT 21.1%, RVT 77.8% | SLVT 1.2%, RVT 84.1% | checks/vt_share.py |
-| Vt mix, timing closed | recorded | SLVT 1.1%, LVT 98.3%, RVT 0.7%; sign-off setup -1.9 ps at SS there, closed by the setup ECO after the recovery | | scripts/vt_record.py |
-| Clock at SS: insertion over every sink | at most 350 ps | 326.5 ps | 295.0 ps | checks/clock_tree.tcl |
-| Clock at SS: skew over every sink (registers, 60 spare flops, 8 memory clock pins), without derates | at most 80 ps | 70.6 ps (registers and spare flops alone 68.7 ps) | **82.4 ps, a miss** (registers alone 39.2 ps; Release 2.0 rebuild) | checks/clock_tree.tcl |
-| Clock-pin slew at TT | at most 60 ps | 44.2 ps | 55.2 ps | `clocks` |
+| Vt mix, final | SLVT at most 28%, RVT at least 35% | SLVT 1.3%, LVT 20.6%, RVT 78.1% | SLVT 1.2%, RVT 84.1% | checks/vt_share.py |
+| Vt mix, timing closed | recorded | SLVT 1.2%, LVT 97.4%, RVT 1.4%; sign-off setup +1.0 ps at SS there, +14.1 ps after the recovery and the setup ECO | | scripts/vt_record.py |
+| Clock at SS: insertion over every sink | at most 350 ps | 308.3 ps | 295.0 ps | checks/clock_tree.tcl |
+| Clock at SS: skew over every sink (registers, 60 spare flops, 8 memory clock pins), without derates | at most 80 ps | 62.7 ps (registers alone 41.2 ps) | **82.4 ps, a miss** (registers alone 39.2 ps; Release 2.0 rebuild) | checks/clock_tree.tcl |
+| Clock-pin slew at TT | at most 60 ps | 43.6 ps | 55.2 ps | `clocks` |
 | Static IR drop, macros at 3.6 and 1.8 mW | 3% per rail | 1.19% | 1.25% | `ir` |
-| Power at TT, workload at 833 ps | at most 84.0 mW | 80.22 mW | 65.90 mW at 1,000 ps | goal `power_mw` |
-| Standard-cell area, spares included | at most 9,000 um2 | 8,231.7 um2 | 7,974.7 um2 | goal `cell_area_um2` |
-| Cells inserted for hold | at most 1,500 | **2,343, a miss** | 867 | checks/hold_cells.py |
+| Power at TT, workload at 833 ps | at most 84.0 mW | 80.39 mW | 65.90 mW at 1,000 ps | goal `power_mw` |
+| Standard-cell area, spares included | at most 9,000 um2 | 8,167.0 um2 | 7,974.7 um2 | goal `cell_area_um2` |
+| Cells inserted for hold | at most 1,500 | 951 (HB4xp67 delay cells) | 867 | checks/hold_cells.py |
 | Scan | 8 chains balanced within one flop, memories idle in shift | 8 chains of 925 or 926 flops, flush passed | 924 or 925 | checks/scan_flush.py |
 | Spares | every row point within 25 um of a group | 22.3 um, 30 groups | 22.3 um | checks/spare_cells.py |
 | DRC, LVS | clean | clean | clean | `drc`, `lvs` |
@@ -71,32 +72,22 @@ The release run of `make signoff` at five levels has not been made. The Release 
 
 The skew limit is judged without the constraints' 5% derates, as the tree's
 own spread. With them, as the timer's latency report takes it (early minimum
-against late maximum), the spread of Release 3.0 at SS is 83.3 ps, and the
-Liberty model of mode func gives 234.3 to 316.0 ps (81.7 ps).
+against late maximum), the rising-edge spread at SS is 73.8 ps (234.5 to
+308.3 ps), and the Liberty model of mode func gives 225.6 to 297.8 ps
+(72.2 ps).
 
 ## What is open
 
-signoff/pending is empty: the spare-flop clock-pin slew of the development
-run is met, since spare flops far from a free-running leaf get leaves of
-their own.
+signoff/pending holds no row. The hold-cell target, missed by the second run
+with 2,343 cells, is met by the third run with 951: its tree is balanced on a
+global route of the block, and hold is repaired once, on the extraction of
+the detailed route, with the kit's HB4xp67 delay cells
+(runs/r3_third_run.rst, with the four attempts before it).
 
 Open for Release 3.0:
 
-- Cells inserted for hold: 2,343 against at most 1,500 (1,052 in the
-  development run). The memories, now balanced with the registers, need 169
-  of them at their inputs, and the registers and spare flops spread 68.7 ps
-  at SS against 45.0 ps in the development run (64.4 ps without the spare
-  flops); 1,626 sit ahead of logic. The hold repair of the clock tree stage
-  placed 892 of its buffers; the same stage run again by hand with the
-  memories outside the balance placed 482, but its skew over every sink was
-  104.5 ps (runs/r3_second_run.rst). A memory lead between the two was not
-  tried, and the count was not repaired.
-- With the derates, the clock spread over every sink at SS is 81.7 to 83.3 ps
-  (above), over the limit if the limit were read that way.
 - The release run of `make signoff` at five levels, with its record and
-  pictures. On the second run's build, `make r3-planted` (four planted spare
-  faults, each caught) and `make r3-eco-planted` (the setup ECO's FF hold
-  check stops on a planted fall below its floor) were run by hand.
+  pictures.
 - The hand-off SDC views are still written from a session without
   parasitics, so their port delays count from the register that the bare tree
   puts nearest the mean (runs/r3_corner_session_trace.md). The effect on the
@@ -105,14 +96,18 @@ Open for Release 3.0:
   (reset_window_late: the parser reset also in the cycle after the ingress
   reset ends, when the slots are empty and no beat can arrive); its
   equivalence was reasoned, not proven.
+- The route repair's hold repair is the only one, so it is large: it works on
+  about a thousand endpoints, and the setup ECO after the Vt recovery then
+  moved seven of its delay cells, which sat on the `res_ready` paths with
+  hold to spare, to SLVT (runs/r3_third_run.rst).
 - Release 2.0 misses the skew limit over every sink by 2.4 ps at its memory
   clock pins (measured on a rebuild of 2.0; Release 2.1 keeps 2.0's tree and
   was not measured), and Releases 1.0 to 2.1 leave the last quarter of a
   WEIGHT word unwritten when its last beat transfers at reset edge `a + 1`
   (integration notes, Clock and Reset). They stay as released.
-- The array's stages were not cut. They closed with 77.8% RVT, and the plan's
-  estimate of 1,500 added registers was not needed, so Release 3.0 has 7,404
-  registers.
+- The array's stages were not cut. They closed with 78.1% RVT, and the
+  plan's estimate of 1,500 added registers was not needed, so Release 3.0 has
+  7,404 registers.
 - Carried over from earlier releases: the power figure rests on typical-only
   memory views, two mutant survivors of the sign-off draw, no fences, no
   antenna rules, no ATPG patterns and `make formal` not rerun.
